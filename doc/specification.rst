@@ -1,0 +1,337 @@
+TMC core specification
+======================
+
+The track-muon correlator (TMC) core matches tracker tracks against muon stubs
+of four stations in a Level-1 trigger correlator ASIC. The trigger
+time-multiplexes 18 chips, so each core receives one whole event every 18 bunch
+crossings, which is 450 cycles of its 1.002 GHz core clock (25 times the
+40.079 MHz bunch clock, a period of 0.998 ns). For every track the core projects
+the track's phi to each station, finds the closest stub inside a pt-dependent
+window, resolves stubs that two tracks claim, and sends one candidate per
+matched track. The window and cancellation scheme follows the station-to-station
+extrapolation of *A Prototype Track-Finding Processor for the Level-1 Trigger of
+the CMS Endcap Muon System* (section 2) and the extrapolation and cancellation
+units of *The Hardware Track Finder Processor in CMS at CERN* (section 5.2).
+
+Ports, word formats and registers are given in ``doc/interface.rst``. This page
+gives the behaviour, the reasons behind it, and the floorplan and clocking.
+
+Data flow
+---------
+
+Stubs enter on four 64-bit streams, one per station, with two 32-bit stubs per
+beat. Tracks enter on two 64-bit streams, one track per beat. All six streams
+have valid, first and last, and none has backpressure. Every stream carries
+exactly one framed packet per event, so a station without stubs still sends one
+beat of two null stubs with first and last set.
+
+Phi is divided into 80 global bins of 32 units each. Slice k owns the run of
+``count`` bins (at most 10) that starts at bin ``lo`` of its ``SECTOR_k``
+register, and also stores the three bins on each side of that run, 16 bins in
+all. With the default registers slice k owns bins 10k to 10k + 9 and stores
+10k - 3 to 10k + 12, modulo 80. A bin holds at most 8 stubs (4 beats), so a
+slice stores at most 128 stubs per station and event.
+
+Sector order means, for this core, that a beat never holds stubs of two bins.
+Stubs of a bin should arrive together and in ascending bin order, so a full
+event is 80 x 4 = 320 beats per station, which fits in 450 cycles. The core does
+not check the ascending order. It does check that stub B of a beat lies in the
+bin of stub A. When it does not, stub B is dropped and counted as an ordering
+error.
+
+Event framing
+-------------
+
+An event opens on a common first: a cycle in which all six streams show a valid
+beat with first set, and neither track beat is a configuration word. The
+beats of that cycle are the event's first beats. The event is complete in the
+cycle in which the last of the six streams shows last, and the beats of that
+cycle belong to it.
+
+Any other first is a framing error. If an event is open, it is closed at that
+cycle with the beats it already has, and it is searched and reported normally.
+All streams then discard beats until the next common first, which may be in the
+same cycle (a common first while an event is open closes it and opens the next
+event at once, and counts one framing error). Requiring a common first keeps the
+six streams of every event aligned: a stream that lost a first, or one whose
+first came just before a reset ended, can never pair tracks of one event with
+stubs of the next. A beat on a stream that has already shown its last in the
+open event is discarded and counted as a framing error. After any reset, beats
+are discarded until a common first.
+
+The ingress numbers the valid tracks of an event in arrival order, from 0, with
+track0's before track1's in one cycle. The 257th and later tracks get no ID and
+are dropped and counted. Null stubs and null tracks are discarded at the
+ingress, and a beat whose two stubs are null is not sent to any slice.
+
+Routing
+-------
+
+For a beat or track of global bin b below 80, the ingress computes for each
+slice k the relative bin r = (b - lo) mod 80. The slice stores the item when
+r < count + 3 or r >= 77, and owns it when r < count. The local bin in the slice
+is (r + 3) mod 80, which lies between 0 and 15. With the default registers every
+item therefore goes to its owner, and an item within three bins of a sector
+boundary also goes to the neighbour across it as a copy. An item of bin 80 or
+more goes to no slice.
+
+Three stored bins on each side make the owner's cleaning exact. A track's
+window lies within 1.5 bins of its phi (a shift of at most one bin plus a
+half-width of at most half a bin), so two tracks that can claim one stub lie at
+most three bins apart. Every track that can compete with an owned track for a
+stub is therefore stored in the owner's slice, and its window at that station
+lies wholly inside the 16 stored bins.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - Port registers
+     - every input and output of the slice, registered at the boundary
+   * - Stub writers
+     - one per station: the local bin, the word counts of both event halves, and the bank write registers
+   * - Banks
+     - 8 stub banks (station 0 to 3, even and odd local bins) and 1 track buffer, each a ``fakeregfile_64x64`` behind the wrapper ``tmc_sram_64x64``
+   * - Track writer
+     - a 32-entry queue, the per-event track count and the track buffer write
+   * - Search lanes
+     - ``LANES`` copies (planned 3, accepted 2 to 4), each with its projection, window compare and best-stub registers
+   * - Bank arbiters
+     - one per stub bank, with slot priority and round robin
+   * - Cleaner
+     - the claim table for 32 tracks and 4 stations, in flip-flops
+   * - Result buffer
+     - the finished table of the previous event, drained by the merge
+   * - Slice configuration
+     - the slice's sector, the projection coefficients, the windows and the minimum station count
+
+Stub writers and banks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each stub bank word holds one beat, two stubs of one bin. The even bank of a
+station holds the even local bins and the odd bank the odd ones. The address is
+the event half (the event number's lowest bit), the local bin divided by two,
+and the word within the bin (0 to 3). Because a beat holds one bin, each beat is
+one word written to one bank in one cycle, and no beat ever waits. A fifth beat
+for one bin is dropped and counted as a bin overflow. The writers keep the word
+count of every bin of both halves in flip-flops. The lanes read only occupied
+words, and compare only stubs whose valid bit is 1.
+
+A stub's index in the slice is its local bin, word and half (A is 0, B is 1),
+seven bits. It orders stubs for ties and identifies them in the claim table.
+
+Track writer
+~~~~~~~~~~~~
+
+Both track streams can deliver a track to one slice in the same cycle, and the
+track buffer has one write port. The tracks therefore pass a queue of 32
+entries that writes one track per cycle into the current half of the track
+buffer, at the slot given by the track's arrival order in the slice. A slice
+takes at most 32 tracks per event; later ones are dropped before the queue and
+counted as track overflows. The worst case for the queue is 32 tracks in the
+last 16 beats of one event followed by 32 tracks in the first 16 beats of the
+next: 16 tracks remain queued at the end of the first burst, and the queue
+peaks at 32 during the second, so no track is lost. The event's tracks are all
+written 16 cycles after its last beat at the latest.
+
+Search lanes and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane reads a track from the track buffer and computes for each station s the
+projected phi
+
+    shift = clamp((COEF_s x curvature) >>> 6, -32, +32),
+    proj = (phi + shift) mod 2560,
+
+with the product taken as a signed 18-bit value and the shift arithmetic. It
+then reads the local bin that holds the projection and its neighbour on the
+nearer side (the lower bin when the position inside the bin is below 16, else
+the upper bin). One of the two is even and one odd, so a lane reads one even
+word and one odd word per cycle, four stubs, and compares each valid stub
+against the window of the track's pt bin at that station. A stub matches when
+the absolute difference d = |stub phi - proj|, taken around the circle, is at
+most the half-width. The best stub at a station has the smallest d, and the
+lower stub index wins a tie. A window's half-width is at most 16, so the two
+bins always cover it.
+
+A copy whose two bins at a station are not both among its slice's 16 stored
+bins is void at that station. It claims nothing there, because the slice
+cannot see its whole window. An owned track is never void.
+
+The banks are shared by time slots. A free-running counter divides time into
+windows of four cycles, and in window w lane l holds the slot of station
+(w + l) mod 4, both of its banks. A lane starts a track at a window boundary,
+at the station whose slot it holds, and visits the stations in the order in
+which its slots come. Each bank arbiter grants, every cycle, the lane that holds
+its slot if that lane asks, and otherwise the asking lane next in round-robin
+order after the last one granted. A lane that finished a station early (sparse
+bins) can so go ahead on free banks, but it is never behind its own slots,
+because in its own slot it needs at most four cycles for a bin of four words. A
+track therefore takes at most 16 cycles however the lanes meet, and an event's
+search takes at most ceil(32 / LANES) x 16 cycles plus the pipeline. Two lanes
+never wait on each other, so the arbitration cannot deadlock or livelock.
+
+Tracks are handed to the lanes in slot order as lanes become free. Only
+occupied words are read, so a station with no stubs costs nothing beyond the
+wait for the next window.
+
+Cleaner
+~~~~~~~
+
+The cleaner takes one lane result per cycle. For each station it compares the
+result's stub index against the 32 entries of the claim table. If another track
+already holds that stub, the better match keeps it: the smaller d, then the
+lower track ID. The other track loses that station and does not search again.
+Because the order on matches is strict, the final table is the same for any
+order of arrival. The match, compare and update take one cycle and form the
+slice's hardest path, so the table is kept in one placement region next to the
+lanes.
+
+After the event's last result, the table is copied into the result buffer and
+freed for the next event. The copy waits until the merge has taken this slice's
+end marker of the previous event, so a light event can never overwrite results
+that are still being drained.
+
+An owned track whose kept stations are at least ``MIN_STATIONS`` gives one
+candidate. Copies give no candidate: they take part in the cleaning only, so
+that an owned track loses a stub to a better track of the neighbouring sector.
+Because the owner sees every competitor whole, a track cancelled in its own
+slice can never come back through its copy, and two owners across a boundary
+never keep one stub.
+
+Top level
+---------
+
+The top registers every west input, decodes framing and configuration, routes
+each item, and drives two input trunks, one along the south strip for the lower
+row and one along the north strip for the upper row. Each trunk has one pipeline
+station halfway along its row, and all four slices of a row take the beat from
+that station in the same cycle. A beat then reaches the bank of the farthest
+slice in six cycles: west port register, route decision, trunk station, slice
+port register, writer, bank write edge. No queue lies on this path, so the
+bound holds for every legal beat.
+
+Results leave each slice on its inner edge into a merge chain in the central
+channel, one chain per row, with one stage at each slice. A stage passes
+everything from upstream until upstream's end marker and then its own slice's
+entries until its own end marker, and it switches source without an idle cycle.
+It adds its slice's counts to the end marker that it passes on. At the east end
+the lower row goes before the upper row. The output order is therefore fixed:
+candidates from slices 0 to 7, and in track ID order within a slice.
+
+The duplicate filter keeps a 256-bit map of the track IDs sent in the event and
+drops a candidate whose ID was already sent. With consistent sector registers
+every track has one owner and no duplicate occurs. The filter catches
+overlapping sectors. Every event ends with a trailer beat that carries the event
+number, the candidate count and the drop counters, so an event with no
+candidate still shows on the output.
+
+Configuration
+-------------
+
+Configuration words are accepted only while no event is in flight, that is from
+the cycle after an event's trailer has left until the next common first, when no
+other event is open or being searched. A word that arrives with an event in
+flight is dropped and counted. This keeps every event searched with one set of
+registers, without shadow registers in the slices. Because the last trailer
+leaves within 600 cycles of the last input beat, a sender that pauses for 600
+cycles can always configure. The top keeps the eight sector registers for
+routing and sends each write to the slices: the shared registers to all, and
+``SECTOR_k`` to slice k alone, where it arrives at address 0x00.
+
+Timing of an event
+------------------
+
+With full occupancy, ``LANES`` = 3 and every track of the event in its last 16
+beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles after the last input beat
+   * - last beat stored in the farthest slice
+     - 6
+   * - track queue drained (32 tracks in the last 16 beats)
+     - 22
+   * - search, 11 tracks per lane at 16 cycles, plus pipeline
+     - about 205
+   * - last cleaning and copy to the result buffer
+     - about 210
+   * - 256 candidates through the merge at one per cycle
+     - about 470
+   * - chain stages, filter, trailer, output register
+     - about 480
+
+With 2 lanes the search ends near 285 and the trailer near 560. With 4 lanes
+the search ends near 160. Every case lies inside the 600-cycle bound. The bound
+on a track's search (16 cycles) holds under any contention, so these figures are
+also worst cases. Each event half of the banks and the track buffer is released
+before the event after next can start writing into it, 900 cycles after the
+event's first beat. The merge needs at most 257 of the 450 cycles per event, so
+the sustained rate is one event per 450 cycles.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+   * - ``clk_ref``
+     - port ``ref_clk`` to the PLL
+     - 24.950 ns
+   * - ``clk_core``
+     - PLL output ``u_pll/clk_out``
+     - 0.998 ns
+   * - ``clk_test``
+     - port ``test_clk``
+     - 10 ns
+   * - ``clk_fwd_west``, ``clk_fwd_east``
+     - generated on ports ``clk_out_west`` and ``clk_out_east``
+     - as their source
+
+A clock mux behind a wrapper selects ``clk_core`` in function mode and
+``clk_test`` when ``test_mode`` is 1. The reference clock is asynchronous to the
+core clock, and no register is clocked by it. The link blocks launch west inputs
+and capture east outputs with the forwarded clocks, so the west input delay
+(450 ps) counts from ``clk_out_west`` and the east output delay (400 ps) from
+``clk_out_east``.
+
+``pll_rst_n`` resets the PLL. Lock then falls and the core gets a cold reset,
+which also returns the configuration to its defaults. The PLL output stops on a
+whole cycle while the PLL is unlocked and restarts cleanly at lock. The lock
+synchronizer is cleared asynchronously when lock falls, so ``pll_locked`` falls
+at once, and the cold reset asserts at once even though the clock has stopped.
+It releases three core cycles after lock returns. The output stream's valid,
+first and last flops take the cold reset as an asynchronous clear, so the east
+link never sees a stale beat while the clock is stopped. These flops and the
+synchronizer stages stay out of the scan chains.
+
+``rst_n`` is the core (warm) reset. It passes a three-stage synchronizer in
+both directions and is applied synchronously everywhere, the output controls
+included, because the clock keeps running and the east link keeps sampling.
+An asynchronous clear there could change ``cand_valid`` inside the link's
+capture window. The warm reset keeps the configuration and leaves the PLL
+locked. Registers have synchronous resets on control and valid bits only,
+because no ASAP7 scan flop has an asynchronous one. In test mode both
+synchronizers are bypassed. No port accepts a transfer while the logic behind it
+is in reset, and the first cycle after reset accepts. A reset ends an open
+output event without a trailer.
+
+The modes are ``func`` and ``shift``. Shift runs the whole tree from
+``clk_test`` at 100 MHz with ``scan_en`` = 1.
+
+Test
+----
+
+Scan flops replace every flop outside the synchronizers and the three output
+flops with the asynchronous clear. A slice has four chains (``scan_in[3:0]``,
+``scan_out[3:0]``), declared in its RTL. The top has 36 chains, 32 of them
+through the slices and 4 through the top's own flops.
