@@ -69,7 +69,8 @@ East edge
      - forwarded core clock for the east link block
 
 ``cand_data``, ``cand_first`` and ``cand_last`` are 0 in every cycle in which
-``cand_valid`` is 0. The outputs change only after a rising edge of the core
+``cand_valid`` is 0, except that ``cand_data`` keeps its last value while the
+cold reset holds the core with its clock stopped. The outputs change only after a rising edge of the core
 clock, except for the asynchronous clear of ``cand_valid``, ``cand_first`` and ``cand_last`` by the
 cold reset. The east link block captures them with ``clk_out_east``.
 
@@ -313,7 +314,7 @@ Requests that meet
    * - A configuration word while an event is in flight (from the common first of an event until its trailer has left)
      - dropped and counted as a configuration drop
    * - A configuration word while no event is in flight
-     - written; it applies to every beat that arrives after it
+     - written; it applies to every event whose common first arrives 64 or more cycles after it
    * - Lanes that want one stub bank in one cycle
      - the lane whose slot holds the bank is granted; otherwise the requesting lane next in round-robin order
    * - Two tracks that keep the same stub at a station
@@ -374,7 +375,7 @@ the reset input in its new state (edge 0).
    * - ``pll_rst_n`` falls, or the PLL loses lock
      - ``pll_locked``, ``cand_valid``, ``cand_first`` and ``cand_last`` fall at once, without a clock edge. The core clock stops on a whole cycle. The configuration returns to its defaults.
    * - lock returns
-     - ``pll_locked`` rises at the third core clock edge after lock; the first beats accepted are those sampled at the third edge after ``pll_locked`` rises, or later if ``rst_n`` is still low
+     - ``pll_locked`` rises at the third core clock edge after lock (edge 2 when the first edge after lock is edge 0); the first beats accepted are those sampled at the third edge after ``pll_locked`` rises (edge 5), or later if ``rst_n`` is still low. The configuration is at its defaults from then on
    * - ``test_mode`` is 1
      - the core runs from ``test_clk``; ``rst_n`` resets the core at once, and the lock no longer resets it
 

@@ -52,7 +52,8 @@ Any other first is a framing error. If an event is open, it is closed at that
 cycle with the beats it already has, and it is searched and reported normally.
 All streams then discard beats until the next common first, which may be in the
 same cycle (a common first while an event is open closes it and opens the next
-event at once, and counts one framing error). Requiring a common first keeps the
+event at once, and counts one framing error). Framing errors are counted per
+offending beat. Requiring a common first keeps the
 six streams of every event aligned: a stream that lost a first, or one whose
 first came just before a reset ended, can never pair tracks of one event with
 stubs of the next. A beat on a stream that has already shown its last in the
@@ -241,7 +242,14 @@ registers, without shadow registers in the slices. Because the last trailer
 leaves within 600 cycles of the last input beat, a sender that pauses for 600
 cycles can always configure. The top keeps the eight sector registers for
 routing and sends each write to the slices: the shared registers to all, and
-``SECTOR_k`` to slice k alone, where it arrives at address 0x00.
+``SECTOR_k`` to slice k alone, where it arrives at address 0x00. The shared registers (coefficients, windows and the
+minimum station count) are kept in the top with a pending bit each and reach
+the slices one register per cycle, because two words can arrive in one cycle.
+A full burst of them therefore lands up to about 40 cycles late, so a sender
+must leave 64 cycles between its last configuration word and the next event.
+A write that meets a core reset is sent again after it. The slices are
+identical and reset their sector to 0, so after a cold reset the top sends
+every slice its default ``SECTOR_k`` before the first event.
 
 Timing of an event
 ------------------

@@ -44,4 +44,9 @@ package tmc_pkg;
   localparam logic [1:0] KIND_CANDIDATE = 2'b01;
   localparam logic [1:0] KIND_TRAILER = 2'b10;
 
+  // merge chain entry: track ID to pt bin, station mask and fields
+  localparam int ENTRY_W = 101;
+  localparam int ENTRY_ID_LSB = 93;
+  localparam int COUNT_W = 8;
+
 endpackage

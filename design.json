@@ -1,0 +1,107 @@
+{
+  "top": "tmc",
+  "files": [
+    "rtl/common/tmc_pkg.sv",
+    "rtl/common/tmc_sync.sv",
+    "rtl/common/tmc_sync_clear.sv",
+    "rtl/common/tmc_clock_mux.sv",
+    "rtl/common/tmc_clock_gate.sv",
+    "rtl/common/tmc_sram_64x64.sv",
+    "rtl/slice/tmc_bank_arbiter.sv",
+    "rtl/slice/tmc_cleaner.sv",
+    "rtl/slice/tmc_result_buffer.sv",
+    "rtl/slice/tmc_search_lane.sv",
+    "rtl/slice/tmc_slice.sv",
+    "rtl/slice/tmc_slice_config.sv",
+    "rtl/slice/tmc_slice_control.sv",
+    "rtl/slice/tmc_stub_writer.sv",
+    "rtl/slice/tmc_track_writer.sv",
+    "rtl/top/tmc_pll.sv",
+    "rtl/top/tmc_flop_fifo.sv",
+    "rtl/top/tmc_clock_reset.sv",
+    "rtl/top/tmc_framing.sv",
+    "rtl/top/tmc_event_count.sv",
+    "rtl/top/tmc_config.sv",
+    "rtl/top/tmc_ingress.sv",
+    "rtl/top/tmc_trunk.sv",
+    "rtl/top/tmc_merge_select.sv",
+    "rtl/top/tmc_merge.sv",
+    "rtl/top/tmc_east.sv",
+    "rtl/top/tmc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "ref_clk",
+      "period_ns": 24.95,
+      "target_ns": 24.95
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "pll_rst_n",
+      "active": "low"
+    }
+  ],
+  "bench": {
+    "top": "tmc_tb",
+    "files": [
+      "tb/tmc_bank_probe.sv",
+      "tb/tmc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=warm_reset",
+      "+test=pll_reset",
+      "+test=sparse",
+      "+test=overlap",
+      "+test=full_empty_full",
+      "+test=contention",
+      "+test=config",
+      "+test=framing",
+      "+test=overflow",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tmc_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "tmc_pll",
+    "tmc_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/tmc_func.sdc",
+      "constraints/tmc_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_event_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Prototype Track-Finding Processor for the Level-1 Trigger of the CMS Endcap Muon System",
+      "The Hardware Track Finder Processor in CMS at CERN"
+    ]
+  }
+}
