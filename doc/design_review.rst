@@ -1,0 +1,91 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had no
+part in it. Each row below is a fault that was shown with a concrete case,
+the change made to the specification, and the bench run or flow result that
+covers it. Bench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A lone stub was held until its bin closed, and two stubs of two bins of one bank in one beat needed two writes, so stubs queued for about 10 cycles and the six-cycle input bound failed.
+     - high
+     - A beat never holds two bins. Each beat is one word to one bank in its own cycle, with no queue. Stub B of another bin is dropped and counted.
+     - ``workload`` and ``sparse`` measure ``input_latency_cycles`` on every stub beat; ``overflow`` checks the ordering count.
+   * - A track in a sector's first bin was copied to the neighbour, which could not see its whole window, and the filter kept the neighbour's incomplete candidate.
+     - high
+     - Copies are marked and void at stations whose window leaves the stored bins. With the second review's changes below, copies never give candidates.
+     - ``overlap``, at every boundary including the 7 to 0 wrap, checked exactly against the model.
+   * - A light event after a full one overwrote result buffers still being drained.
+     - high
+     - The table is copied into the result buffer only after the merge has taken the slice's previous end marker.
+     - ``full_empty_full``.
+   * - Per-bank round robin could livelock two out-of-step lanes that each held one bank of a station.
+     - high
+     - A lane takes its even and odd words independently, and the slot priority of the second review bounds every wait.
+     - ``contention``, under the bench watchdog.
+   * - Configuration was never accepted at full rate, and a core reset cleared it.
+     - medium
+     - Configuration is accepted only with no event in flight, and only the cold reset restores the defaults.
+     - ``config`` (after a pause, dropped during traffic, kept over a core reset) and ``pll_reset`` (defaults restored).
+   * - A station with no stubs sent no packet, so the event never completed, and zero words were stored as stubs at phi 0.
+     - high
+     - One framed packet per stream and event, valid bits on stubs and tracks, beats discarded until a first after reset.
+     - ``framing``, ``full_empty_full`` and ``sparse``.
+   * - Loss of lock was not reported and the core froze with a valid output beat that the link captured at restart.
+     - medium
+     - The lock synchronizer clears asynchronously, ``pll_locked`` falls at once, and the cold reset clears the output controls asynchronously.
+     - ``pll_reset`` and the four-state reset simulation.
+   * - A 115 um slice could not hold the plan's storage with nine SRAMs at 53%.
+     - medium
+     - The slice is sized from its flop count at the first synthesis.
+     - First synthesis counts and the utilization check on the placed slice.
+   * - The latency table left out the track queue and overstated the result buffer margin; with 2 lanes merge hand-overs must not idle.
+     - low
+     - Table corrected, hand-over without idle cycles required, track queue sized.
+     - ``workload`` measures ``output_latency_cycles`` with every track in the last 16 beats.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Track A loses all its stubs to track C in its own slice 0, but A's copy in slice 1 has no rival there, keeps the stubs, and the filter sends it because it never saw A's ID. A cancelled track came back.
+     - high
+     - Copies take part in cleaning but never give candidates. With three stored bins on each side the owner sees every competitor whole, so its own result is the final one.
+     - ``overlap``, case (a).
+   * - Core reset ends between the first of stub0 and the firsts of the other streams. Stub0 skips event N and the core pairs tracks of N with station-0 stubs of N + 1 for good, with no error counted.
+     - high
+     - An event opens only on a common first of all six streams. Any other first is a framing error, and all streams discard until the next common first.
+     - ``framing`` (reset between firsts, a lone first) and ``warm_reset``.
+   * - Event N has 32 tracks for one slice in its last 16 beats and event N + 1 another 32 in its first 16 beats. A 16-entry queue loses about 16 tracks.
+     - high
+     - The track queue holds 32 entries, and tracks beyond a slice's 32nd of an event are dropped and counted before it.
+     - ``overflow``, two back-to-back bursts of 32 tracks to one slice.
+   * - Sparse bins put three lanes out of step, and word-by-word round robin makes them collide at every station, so a track takes 40 cycles, the search overruns the buffer release and the trailer misses the configuration pause.
+     - high
+     - Bank slots rotate every four cycles, and the lane that holds a bank's slot always wins it. A track takes at most 16 cycles under any contention, so the event timing is a worst case.
+     - ``contention``, with each trailer checked against the 600-cycle bound.
+   * - Tracks in neighbouring slices, three bins apart, both reach one stub. The owner of one never sees the other, so both owners keep the stub.
+     - medium
+     - 80 bins, 10 owned per slice and 3 stored on each side, with tracks copied over 3 bins. A copy claims stubs at every station whose window is stored.
+     - ``overlap``, case (b).
+   * - Warm reset falls just before an edge of ``clk_out_east`` and clears ``cand_valid`` asynchronously inside the link's capture window, while the clock keeps running.
+     - medium
+     - The warm reset is synchronized in both directions and applied synchronously everywhere. Only the cold reset, when the clock may stop, clears the output controls asynchronously.
+     - ``warm_reset`` checks the output edge timing at the ports; the crossings check of sign-off holds the reset structure.
