@@ -75,7 +75,8 @@
       "+test=config",
       "+test=framing",
       "+test=overflow",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

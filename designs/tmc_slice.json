@@ -40,9 +40,7 @@
       "rtl/common/tmc_sync.sv",
       "rtl/common/tmc_sync_clear.sv",
       "rtl/common/tmc_clock_mux.sv",
-      "rtl/common/tmc_clock_gate.sv",
-      "rtl/common/tmc_sram_64x64.sv",
-      "rtl/top/tmc_pll.sv",
+      "views/tmc_pll_model.sv",
       "rtl/top/tmc_flop_fifo.sv",
       "rtl/top/tmc_clock_reset.sv",
       "rtl/top/tmc_framing.sv",
@@ -74,7 +72,8 @@
       "+test=config",
       "+test=framing",
       "+test=overflow",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
