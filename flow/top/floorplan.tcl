@@ -1,0 +1,142 @@
+# Top floorplan: die, slices, PLL, pins, keep-outs, station regions and taps
+source $::env(FLOW_COMMON)/util.tcl
+open_stage
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site 0.054
+set row 0.27
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc masters_of {block name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# sizes of the abstracts
+set slices [masters_of $block tmc_slice]
+set pll [lindex [masters_of $block tmc_pll] 0]
+set slice_w [expr {[[[lindex $slices 0] getMaster] getWidth] / double($dbu)}]
+set slice_h [expr {[[[lindex $slices 0] getMaster] getHeight] / double($dbu)}]
+set pll_w [expr {[[$pll getMaster] getWidth] / double($dbu)}]
+set pll_h [expr {[[$pll getMaster] getHeight] / double($dbu)}]
+if {[llength $slices] != 8} {
+  error "expected 8 tmc_slice instances, found [llength $slices]"
+}
+
+# Strips around the slice array. The west strip carries both trunks away from the port
+# registers, about 450 wires each way on M5 and M7 at half occupancy, so 25 um plus the
+# port logic. The south strip holds the PLL, its keep-out and the lower trunk band above it
+# (450 wires on M4 and M6 at half occupancy, 25 um). The north strip holds the upper trunk
+# band alone. The east strip holds the row merge, duplicate filter and output registers.
+set channel 12.0
+set keepout 4.0
+set trunk_band 26.0
+set west_strip 40.0
+set east_strip 32.0
+set north_strip 30.0
+set margin 1.08
+set south_strip [expr {$margin + $pll_h + $keepout + $trunk_band}]
+
+set die_w [snap [expr {$west_strip + 4 * $slice_w + 3 * $channel + $east_strip}] $site]
+set die_h [snap [expr {$south_strip + 2 * $slice_h + $channel + $north_strip}] $row]
+initialize_floorplan -die_area "0 0 $die_w $die_h" \
+  -core_area "$margin $margin [expr {$die_w - $margin}] [expr {$die_h - $margin}]" \
+  -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# PLL centered on the south edge of the core, pins facing north
+set pll_x [snap [expr {($die_w - $pll_w) / 2}] $site]
+place_macro -macro_name [$pll getName] -location "$pll_x $margin" -orientation R0 -exact
+
+# Rows go from the PLL and its keep-out before the slices are placed, so that the
+# slices get only the narrow halo of the tap insertion.
+cut_rows -halo_width_x $keepout -halo_width_y $keepout
+
+# Slices 0 to 3 west to east in the lower row, 4 to 7 mirrored above the central channel.
+foreach slice $slices {
+  regexp {(\d+)\D*$} [$slice getName] -> index
+  set column [expr {$index % 4}]
+  set x [snap [expr {$west_strip + $column * ($slice_w + $channel)}] $site]
+  if {$index < 4} {
+    set y [snap $south_strip $row]
+    set orient R0
+  } else {
+    set y [snap [expr {$south_strip + $slice_h + $channel}] $row]
+    set orient MX
+  }
+  place_macro -macro_name [$slice getName] -location "$x $y" -orientation $orient -exact
+}
+
+# No signal routing below M7 over the PLL. The blockage stops short of the pins on its
+# north edge so that they keep their access.
+set pll_box [$pll getBBox]
+set pin_bottom [$pll_box yMax]
+foreach iterm [$pll getITerms] {
+  if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+    set pin_bottom [expr {min($pin_bottom, [[$iterm getBBox] yMin])}]
+  }
+}
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [$pll_box xMin] [$pll_box yMin] [$pll_box xMax] $pin_bottom
+}
+
+# Trunk stations halfway along each row, between slices 1 and 2 (5 and 6). The lower
+# station sits above the PLL keep-out, the upper one in the north strip.
+set station_w 60.0
+set middle [expr {$west_strip + 2 * $slice_w + 1.5 * $channel}]
+set lower_y0 [expr {$margin + $pll_h + $keepout}]
+set lower_y1 [expr {$south_strip - 1.0}]
+set upper_y0 [expr {$die_h - $north_strip + 1.0}]
+set upper_y1 [expr {$die_h - $margin}]
+foreach {name pattern y0 y1} [list \
+  station_south $::env(TOP_STATION_SOUTH) $lower_y0 $lower_y1 \
+  station_north $::env(TOP_STATION_NORTH) $upper_y0 $upper_y1] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region \
+    [expr {round(($middle - $station_w / 2) * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round(($middle + $station_w / 2) * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "region $name: $members registers"
+}
+
+# Pins: data in on the west edge, candidates out on the east edge, clocking, resets and
+# scan on the south edge beside the PLL.
+set west {}
+foreach stream {stub0 stub1 stub2 stub3 track0 track1} {
+  lappend west ${stream}_data* ${stream}_valid ${stream}_first ${stream}_last
+}
+lappend west clk_out_west
+set_io_pin_constraint -region left:* -group -order -pin_names [get_ports $west]
+set_io_pin_constraint -region right:* -group -order \
+  -pin_names [get_ports {cand_data* cand_valid cand_first cand_last clk_out_east}]
+set_io_pin_constraint -region bottom:* -pin_names \
+  [get_ports {ref_clk pll_rst_n rst_n pll_locked test_clk test_mode scan_en scan_in* scan_out*}]
+set pll_x0 [expr {$pll_x - $keepout}]
+set pll_x1 [expr {$pll_x + $pll_w + $keepout}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2 -min_distance 0.192 \
+  -exclude bottom:$pll_x0-$pll_x1
+
+# Taps around a narrow halo, so that the channels keep their rows
+tapcell -distance 25 -tapcell_master $::env(TOP_TAPCELL) -endcap_master $::env(TOP_TAPCELL) \
+  -halo_width_x 1.0 -halo_width_y 1.0
+
+puts "die $die_w x $die_h um, slices $slice_w x $slice_h um, PLL at $pll_x"
+write_stage
