@@ -37,6 +37,18 @@ module tmc_slice
   // scan chains are stitched in the layout flow
   assign scan_out = '0;
 
+  // reset registers
+  // Both resets are registered at the boundary like the other inputs, so
+  // their trees inside the slice get a whole cycle. The merge stage and the
+  // trunk stay in reset for several cycles, which covers the one-cycle lag.
+  logic core_rst_n;
+  logic config_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+    config_rst_n <= cfg_rst_n;
+  end
+
   // input port registers
   logic                                port_event_first;
   logic                                port_event_done;
@@ -53,7 +65,7 @@ module tmc_slice
   logic                                port_res_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       port_event_first <= 1'b0;
       port_event_done <= 1'b0;
       port_stub_valid <= '0;
@@ -93,7 +105,7 @@ module tmc_slice
 
   tmc_slice_config u_config (
     .clk           (clk),
-    .cfg_rst_n     (cfg_rst_n),
+    .cfg_rst_n     (config_rst_n),
     .write_valid   (port_cfg_valid),
     .write_address (port_cfg_addr),
     .write_data    (port_cfg_data),
@@ -137,7 +149,7 @@ module tmc_slice
     .LANES (LANES)
   ) u_control (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_rst_n),
     .event_first        (port_event_first),
     .event_done         (port_event_done),
     .beat_accept        (beat_accept),
@@ -180,7 +192,7 @@ module tmc_slice
   for (genvar s = 0; s < STATIONS; s++) begin : g_station
     tmc_stub_writer u_writer (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (core_rst_n),
       .beat_valid    (port_stub_valid[s]),
       .beat_data     (port_stub_data[s]),
       .beat_accept   (beat_accept),
@@ -282,7 +294,7 @@ module tmc_slice
   // track writer and track buffer
   tmc_track_writer u_track_writer (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .test_mode       (test_mode),
     .track_valid     (port_track_valid),
     .track_phi       (port_track_phi),
@@ -334,7 +346,7 @@ module tmc_slice
       .LANE (l)
     ) u_lane (
       .clk               (clk),
-      .rst_n             (rst_n),
+      .rst_n             (core_rst_n),
       .window            (window),
       .phase             (phase),
       .coefficient       (coefficient),
@@ -382,7 +394,7 @@ module tmc_slice
       .STATION (s)
     ) u_arbiter_even (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (core_rst_n),
       .window       (window),
       .search_half  (search_half),
       .request      (asks_even),
@@ -397,7 +409,7 @@ module tmc_slice
       .STATION (s)
     ) u_arbiter_odd (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (core_rst_n),
       .window       (window),
       .search_half  (search_half),
       .request      (asks_odd),
@@ -426,7 +438,7 @@ module tmc_slice
   assign cleaner_valid_next = (int'(turn) < LANES) && result_valid[int'(turn) % LANES];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       cleaner_valid <= 1'b0;
     end else begin
       cleaner_valid <= cleaner_valid_next;
@@ -451,7 +463,7 @@ module tmc_slice
 
   tmc_cleaner u_cleaner (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .test_mode         (test_mode),
     .result_valid      (cleaner_valid),
     .result_slot       (cleaner_slot),
@@ -470,7 +482,7 @@ module tmc_slice
 
   tmc_result_buffer u_result_buffer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .copy         (copy),
     .track_total  (track_total),
