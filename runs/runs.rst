@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the SS corner with 5% OCV
+and 30 ps setup uncertainty; before the clock tree it uses ideal clocks and
+placement parasitics. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - slice-r1
+     - 7d50cc3
+     - tmc_slice
+     - detailed placement
+     - +0.6
+     - 0
+     - not run
+     - 0.33% of tiles at global placement
+     - not run
+     - 8,637
+     - ``slice-r1-placement.rst``
+   * - top-r1
+     - 7d50cc3
+     - tmc
+     - global placement and repair
+     - -1160
+     - -1,186,669
+     - not run
+     - 0.26% of tiles
+     - not run
+     - 8,635
+     - ``top-r1-placement.rst``
+   * - sizing
+     - 00a543f
+     - tmc_slice
+     - generic synthesis and bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``sizing-lanes.rst``
