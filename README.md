@@ -1,0 +1,61 @@
+# TMC core
+
+The TMC core is the track-muon correlator of a Level-1 trigger correlator ASIC,
+in ASAP7 at 1.002 GHz (0.998 ns). It receives one whole event every 450 cycles,
+projects every tracker track to four muon stations, keeps the closest stub in a
+pt-dependent window at each station, gives a stub that two tracks claim to the
+better match, and sends one 128-bit candidate per matched track. Eight
+identical hardened slices (`tmc_slice`, 9 SRAM macros each) share the azimuth;
+the top level (`tmc`) holds the input router, the merge chains, the duplicate
+filter, the clock and reset unit and the PLL as a black box.
+
+![Placed slice: eight stub banks in two columns, the track buffer near the input edge, the claim table region in the middle](doc/images/tmc_slice_placed.png)
+
+The design is not signed off yet. The table below gives what is measured, with
+the commit and run of each figure; `runs/runs.rst` lists the runs.
+
+| Target | Required | Measured | Commit, run | Status |
+| --- | --- | --- | --- | --- |
+| Function, 12 bench runs on the RTL | all pass | all pass | 2fe0f92, `signoff run --only lock,design,bench` both levels | closed |
+| Event interval | at most 450 cycles | 450 (mean in steady state; single trailer intervals 448 and 452) | 2fe0f92, bench `workload` | closed |
+| Output latency, last input beat to trailer | at most 600 cycles | 472 | 2fe0f92, bench `workload` | closed |
+| Input latency, west port to bank of the farthest slice | at most 6 cycles | 5 | 2fe0f92, bench `workload` and every run | closed |
+| `LANES` | 2 to 4, nearest 27,000 cells | 3 (2 misses the output bound at 608 cycles) | 00a543f, `runs/sizing-lanes.rst` | closed |
+| Slice size | estimated 27,000 cells | 54,627 cells, 13,710 flops (estimate corrected) | 7d50cc3, slice-r1 | corrected |
+| Top size | estimated 15,000 cells | 45,532 cells before the merge clock gates | 7d50cc3, top-r1 | open |
+| Slice setup at SS, placed | WNS no worse than -50 ps | +0.6 ps (ideal clocks) | 7d50cc3, slice-r1 | placement closed |
+| Top setup at SS, placed | WNS no worse than -50 ps | -1160 ps before the RTL fixes | 7d50cc3, top-r1 | open |
+| Slice utilization | 53% | 53.2% | 7d50cc3, slice-r1 | closed |
+| SLVT share | at most 28% of cells | slice 0.1% | 7d50cc3, slice-r1 | open for the top |
+| Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | not built yet | | open |
+| Static IR drop per rail, both levels added | at most 2% | not analysed yet | | open |
+| Flat timing across both levels, both modes | met | not run yet | | open |
+| DRC, LVS with the PLL abstract | clean | not run yet | | open |
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `doc/` | specification, interface, port budgets, design review |
+| `rtl/` | SystemVerilog: `common/` (package, wrappers), `slice/`, `top/` |
+| `views/` | PLL abstract, Liberty and model; SRAM simulation model |
+| `model/`, `tb/`, `tests/cases/` | reference model, case generator, bench and generated cases |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/`, `scripts/` | ORFS synthesis settings, our own Tcl stages, checks of our own |
+| `signoff/` | sign-off configurations and the locked limits |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Tools
+
+The flow needs OpenROAD-flow-scripts with its asap7 platform, OpenROAD, Yosys
+with `read_slang`, Verilator, Icarus Verilog and KLayout, and the installed
+sign-off command `signoff`, which is the project's sign-off: only its verdict
+SIGNOFF PASS at every level, with our own scripts passing, signs the design
+off.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls: the sign-off command's
+lock, design and bench checks at both levels, the slice flow through global
+placement with its floorplan and scan check, and the early sign-off run of each
+level. `make` rebuilds every result from the committed files into `build/`.
