@@ -336,6 +336,69 @@ output event without a trailer.
 The modes are ``func`` and ``shift``. Shift runs the whole tree from
 ``clk_test`` at 100 MHz with ``scan_en`` = 1.
 
+Floorplan
+---------
+
+The levels are ``tmc`` (top) and ``tmc_slice`` (eight instances ``u_slice_0``
+to ``u_slice_7``). Slices 0 to 3 form the lower row, west to east, and slices 4
+to 7 the upper row. The upper row is mirrored about the x axis, so every slice
+has its input pins on its outer edge, facing its trunk, and its result and
+clock pins on its inner edge, facing the central channel.
+
+.. code-block:: text
+
+    north strip     upper trunk, station halfway along the row
+    +------+ +------+ +------+ +------+
+    |  4   | |  5   | |  6   | |  7   |   MX
+    +------+ +------+ +------+ +------+
+    central channel (12 um): merge chains, clock trunk        east strip:
+    +------+ +------+ +------+ +------+                       row merge,
+    |  0   | |  1   | |  2   | |  3   |   R0                  duplicate filter,
+    +------+ +------+ +------+ +------+                       output registers
+    south strip     lower trunk, station halfway along the row
+    west strip: port registers, route decision     PLL centered on the south edge
+
+The slice is sized from its first synthesis, not from the plan's estimate. It
+holds 13,710 flops, which become scan flops of about 0.365 um2 each
+(5,000 um2), 3,760 um2 of other cells and nine SRAMs of 8.36 x 28 um
+(2,110 um2). At 53% utilization that is 20,400 um2, so the core is a
+142.56 um square (a whole number of rows and sites) and the die 144.72 um. The
+eight stub banks stand in two columns of four along the east and west edges
+with their pins facing inward (the west column mirrored), the track buffer sits
+near the input edge, and the lanes and the cleaner fill the middle, with the
+claim table in one placement region.
+
+Vertical channels between slices and the central channel are 12 um. The die
+is the four slices and three channels wide plus a west strip (port registers
+and route decision, about 40 um) and an east strip (merge end, filter and
+output registers, about 32 um). It is the two rows and the central channel high
+plus a south strip (the 28 um PLL, its 4 um keep-out and a trunk band of about
+26 um for 450 wires on M4 and M6 at half use) and a north strip for the upper
+trunk (about 30 um). With the 144.72 um slice that is about 687 x 390 um. The
+PLL is centered on the south edge with a 4 um cell keep-out and routing
+blockages on M1 to M6 over it.
+
+The slice routes on M1 to M6 and has its supply pins on M6. The top routes
+signals up to M7 and uses M8 and M9 for power only, fed from a bump array on
+M9. VDDA is a separate 0.7 V net from two dedicated bumps to the PLL's supply
+pins and is never joined to VDD.
+
+Clock and power budgets
+-----------------------
+
+The whole clock tree, from the PLL output to any register or SRAM clock pin of
+either level, may have at most 595 ps of insertion delay and 100 ps of skew.
+The slice takes at most 250 ps of it, from its ``clk`` pin, with at most 40 ps
+of skew inside the slice, and keeps its port registers within 30 ps of the
+mean arrival. The top brings the clock through the clock mux and one trunk up
+the middle of the die into the central channel to the slice pins (at most
+345 ps) and balances its own registers against the latency of the slice views.
+
+The static IR drop limit of 2% per rail is shared between the levels, because
+their drops add: 0.6% inside a slice and 1.4% at the top. The analysis adds
+2 mW for each SRAM and 4 mW for the PLL on VDDA. Port budgets of the slice are
+derived in ``doc/budgets.rst``.
+
 Test
 ----
 
