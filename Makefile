@@ -17,7 +17,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
 # Runs repeat only with a fixed thread count
-THREADS := 8
+THREADS ?= 8
 
 OPENROAD := openroad -exit -no_splash -no_init -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -exit -no_splash

@@ -17,7 +17,7 @@ module tmc_flop_fifo #(
   output logic [COUNT_W-1:0] count
 );
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
   logic             do_push;
@@ -48,7 +48,8 @@ module tmc_flop_fifo #(
 
   // storage, one clock gate per entry in place of load multiplexers
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_data;
 
     tmc_clock_gate u_gate (
       .clk       (clk),
@@ -58,8 +59,10 @@ module tmc_flop_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[entry] <= push_data;
+      entry_data <= push_data;
     end
+
+    assign storage[entry] = entry_data;
   end
 
 endmodule
