@@ -90,8 +90,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "constraints/tmc_func.sdc",
-      "constraints/tmc_shift.sdc"
+      "constraints/tmc_func.sdc"
     ]
   },
   "goal": {

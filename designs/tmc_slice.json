@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/slice/config.mk",
     "sdc": [
-      "constraints/tmc_slice_func.sdc",
-      "constraints/tmc_slice_shift.sdc"
+      "constraints/tmc_slice_func.sdc"
     ]
   },
   "goal": {
