@@ -29,6 +29,7 @@ class Case:
         self.cells = {}
         self.rst_low = set(range(INITIAL_RESET))
         self.pll = set()
+        self.test_steps = set()
         self.length = INITIAL_RESET + 4
         self.stub_count = 0
         self.measure_interval = 0
@@ -127,8 +128,14 @@ class Case:
         self.length = max(self.length, step + 4)
         return step + 3
 
+    def test_mode(self, start, length):
+        self.test_steps.update(range(start, start + length))
+        self.length = max(self.length, start + length + 4)
+        return start + length
+
     def steps(self):
-        steps = [Step(rst_n=0 if index in self.rst_low else 1, pll_pulse=index in self.pll)
+        steps = [Step(rst_n=0 if index in self.rst_low else 1, pll_pulse=index in self.pll,
+                      test_mode=index in self.test_steps)
                  for index in range(self.length + 8)]
         for (index, stream), beat in self.cells.items():
             steps[index].beats[stream] = beat
@@ -274,7 +281,7 @@ class Case:
             for beat in model.beats:
                 handle.write("%02x\n" % ((beat.certain << 7) | (beat.ordering << 6) | beat.writes))
         summary = [len(lines), len(steps), len(words), len(model.beats), self.measure_interval,
-                   OUTPUT_BOUND, INPUT_BOUND, len(model.events)]
+                   OUTPUT_BOUND, INPUT_BOUND, len(model.events), len(self.test_steps)]
         with open(os.path.join(folder, "run.hex"), "w") as handle:
             handle.write(HEADER % self.name)
             handle.writelines("%08x\n" % value for value in summary)
@@ -318,7 +325,7 @@ def stimulus_lines(steps):
             first, last, word = beat
             flags |= (1 | (first << 1) | (last << 2)) << (4 * stream)
             data |= word << (64 * stream)
-        control = step.rst_n | (step.pll_pulse << 1)
+        control = step.rst_n | (step.pll_pulse << 1) | (step.test_mode << 2)
         idle = flags == 0 and not step.pll_pulse
         if idle and previous is not None and previous[0] == control and previous[1] < 0xFFFF:
             previous[1] += 1
@@ -371,18 +378,29 @@ def reset_run(case, reset):
     accept = reset(close + 40)
     start = accept
     case.full_event(start)
-    case.full_event(start + EVENT_SPACING)
-    return case
+    close = case.full_event(start + EVENT_SPACING)
+    return case, close
 
 
 def run_warm_reset():
     case = Case("warm_reset", 102)
-    return reset_run(case, lambda step: case.warm_reset(step, 10))
+    return reset_run(case, lambda step: case.warm_reset(step, 10))[0]
 
 
 def run_pll_reset():
     case = Case("pll_reset", 103)
-    return reset_run(case, case.pll_pulse)
+    case, close = reset_run(case, case.pll_pulse)
+
+    # In test mode a lock loss resets neither the core nor its registers, so the
+    # next event still sees the new sectors and windows and its event number
+    # follows on.
+    step = case.config(close + CONFIG_GAP, custom_config(case, sectors=True)) + CONFIG_SETTLE
+    back = case.test_mode(step, 40)
+    case.pll_pulse(step + 10)
+    start = back + 20
+    case.aimed_event(start, sorted(case.rng.sample(range(NUM_BINS), 16)), 2)
+    case.random_event(start + EVENT_SPACING, tracks=120, curvature=150)
+    return case
 
 
 def run_sparse():

@@ -199,11 +199,12 @@ class BeatRecord:
 
 
 class Step:
-    def __init__(self, beats=None, rst_n=1, pll_pulse=False):
+    def __init__(self, beats=None, rst_n=1, pll_pulse=False, test_mode=False):
         # beats: six entries of None or (first, last, data)
         self.beats = beats if beats is not None else [None] * STREAMS
         self.rst_n = rst_n
         self.pll_pulse = pll_pulse
+        self.test_mode = test_mode
 
 
 def search_slice(config, k, part):
@@ -350,6 +351,15 @@ class Model:
                 self.beats.append(record)
                 records[station] = record
 
+        # In test mode the core runs from the test clock and the lock no longer
+        # resets it. We only model an idle core there.
+        if step.test_mode:
+            if any(beat is not None for beat in step.beats) or not step.rst_n or self.rst_previous == 0:
+                raise ModelError("beat or warm reset in test mode at step %d" % index)
+            if (self.current is not None or (self.last_close is not None and index - self.last_close < TRUNCATION_WINDOW)
+                    or (self.last_config is not None and index - self.last_config < CONFIG_SETTLE)):
+                raise ModelError("event or configuration in flight in test mode at step %d" % index)
+            return
         if step.pll_pulse:
             self.reset(index, cold=True)
             self.guards.append((index - WRITE_GUARD, index + 3))

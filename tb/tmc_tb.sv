@@ -85,7 +85,7 @@ module tmc_tb;
   logic [LINE_W-1:0] stim [DEPTH];
   logic [EXPECT_W-1:0] expect_mem [DEPTH];
   logic [7:0] beat_mem [DEPTH];
-  logic [31:0] run_mem [8];
+  logic [31:0] run_mem [9];
   int line_count = 0;
   int step_count = 0;
   int expect_count = 0;
@@ -93,6 +93,7 @@ module tmc_tb;
   bit measure_interval = 1'b0;
   int output_bound = 0;
   int input_bound = 0;
+  int test_steps = 0;
   string folder = "";
   real ref_period = 24.95;
 
@@ -205,6 +206,7 @@ module tmc_tb;
     measure_interval = run_mem[4][0];
     output_bound = int'(run_mem[5]);
     input_bound = int'(run_mem[6]);
+    test_steps = int'(run_mem[8]);
     if (line_count == 0 || step_count == 0 || line_count > DEPTH || step_count > DEPTH
         || expect_count > DEPTH || beat_count > DEPTH) begin
       fail($sformatf("case %s missing or too large", folder));
@@ -298,6 +300,41 @@ module tmc_tb;
     end
   endtask
 
+  // The mux switches while both clocks are low. Back in function mode we let
+  // one PLL edge pass before driving, because the first may come at once.
+  task automatic switch_mode(input bit mode);
+    if (mode) begin
+      @(negedge test_clk);
+      @(negedge clk_out_west);
+      test_mode = 1'b1;
+    end else begin
+      @(negedge test_clk);
+      #0.2;
+      test_mode = 1'b0;
+      @(posedge clk_out_west);
+      #(DRIVE_DELAY);
+    end
+  endtask
+
+  // In test mode the lock loss neither stops the core clock nor resets the core.
+  // The hold spans eight test clock periods even with a short reference period.
+  task automatic test_pulse();
+    realtime hold = 3.0 * ref_period + 80.0;
+    int start_edges = edge_time.size();
+    pll_rst_n = 1'b0;
+    lock_expected = 1'b0;
+    #0.05;
+    if (pll_locked !== 1'b0) begin
+      fail("pll_locked did not fall at once with pll_rst_n in test mode");
+    end
+    #(hold);
+    if (edge_time.size() - start_edges < 5) begin
+      fail("core clock stopped with the PLL in reset in test mode");
+    end
+    pll_rst_n = 1'b1;
+    wait_lock(1'b0);
+  endtask
+
   task automatic pll_pulse();
     realtime hold = 3.0 * ref_period;
     pll_rst_n = 1'b0;
@@ -376,6 +413,7 @@ module tmc_tb;
   task automatic trailer_seen(input int launch, input int close_step, input int epoch);
     int latency = launch - step_edge[close_step];
     trailers++;
+    $display("INFO trailer of event %0d, %0d cycles after its last input beat", int'(cand_data[125:110]), latency);
     if (latency > output_latency_max) begin
       output_latency_max = latency;
     end
@@ -447,7 +485,7 @@ module tmc_tb;
   // watchdog on simulated time
   initial begin
     wait (step_count > 0);
-    #(real'(step_count + 2 * DRAIN_EDGES) + 80.0 * ref_period);
+    #(real'(step_count + 9 * test_steps + 2 * DRAIN_EDGES) + 80.0 * ref_period);
     fail($sformatf("watchdog: time limit at step %0d with %0d of %0d words", step, expect_ptr,
                    expect_count));
   end
@@ -478,12 +516,18 @@ module tmc_tb;
         end
         skip_wait = 1'b0;
         #(DRIVE_DELAY);
+        if (word[410] !== test_mode) begin
+          switch_mode(word[410]);
+        end
         drive(word);
         step_edge[step] = edge_time.size();
         if (step == JUDGE_FROM_STEP) begin
           judging = 1'b1;
         end
-        if (word[409]) begin
+        if (word[409] && test_mode) begin
+          test_pulse();
+          skip_wait = 1'b1;
+        end else if (word[409]) begin
           pll_pulse();
           skip_wait = 1'b1;
         end else if (!word[408] && previous_rst) begin
