@@ -35,17 +35,47 @@ CLEAN_DIRS :=
 
 include flow/slice/slice.mk
 -include flow/top/top.mk
+-include scripts/checks.mk
 
-.PHONY: all ci signoff-quick clean FORCE
+.PHONY: all ci ci-top-early signoff-quick clean FORCE
 .DEFAULT_GOAL := all
 
 all: $(ALL_TARGETS)
 
-ci: signoff-quick $(CI_TARGETS)
+# CI runs every step, even after a failure, and ends on the count of steps.
+# The two function sign-offs run beside the flow steps, four cores each.
+CI_SIGNOFF := lock,design,bench,mutants,coverage
+CI_STEPS := $(CI_TARGETS) ci-top-early
 
-# Lock, design and bench of every level (the full sign-off comes later)
+ci:
+	@mkdir -p $(BUILD)/ci
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  ( signoff run $$config --only $(CI_SIGNOFF) -j 4 --out $(BUILD)/ci/$$name \
+	    > $(BUILD)/ci/$$name.log 2>&1; echo $$? > $(BUILD)/ci/$$name.rc ) & \
+	done; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory THREADS=4 $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	done; \
+	wait; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  tail -n 4 $(BUILD)/ci/$$name.log; \
+	  if [ "$$(cat $(BUILD)/ci/$$name.rc)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI sign-off $$name failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Lock, design and bench of every level
 signoff-quick:
 	for config in $(SIGNOFF_CONFIGS); do signoff run $$config --only lock,design,bench; done
+
+# The top's constraints on its synthesized netlist
+ci-top-early: $(BUILD)/tmc/1_synth.v
+	signoff run signoff/tmc.toml --early $< --out $(BUILD)/ci/tmc-early
 
 clean:
 	rm -rf $(CLEAN_DIRS)
