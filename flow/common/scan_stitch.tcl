@@ -105,7 +105,9 @@ proc order_bands { flops band direction } {
   return $order
 }
 
-# A scan output that was tied low leaves its tie cell without a load
+# A scan output that was tied low leaves its tie cell without a load, often
+# behind the port buffer that the flow put in front of the port. Both go, or
+# the written netlist drives the port from the old net as well.
 proc remove_dead_driver { net } {
   set loads 0
   set drivers {}
@@ -120,8 +122,20 @@ proc remove_dead_driver { net } {
     return
   }
   foreach inst $drivers {
-    if { [regexp {^TIE(LO|HI)} [[$inst getMaster] getName]] } {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^TIE(LO|HI)} $master] } {
       odb::dbInst_destroy $inst
+    } elseif { [regexp {^(BUF|HB)} $master] } {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach input $inputs {
+        remove_dead_driver $input
+      }
     }
   }
   if { [llength [$net getITerms]] == 0 } {
