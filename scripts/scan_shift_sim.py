@@ -266,62 +266,77 @@ def trace_chains(name, modules, cells, slice_chains):
                 width = slice_module["outputs"].get(pin)
                 if width is not None:
                     for bit, net in bit_names(pin, nets, width):
-                        drivers[net] = (inst, bit)
+                        drivers.setdefault(net, []).append((inst, bit))
         elif cell in cells:
             for pin, nets in pins.items():
                 if cells[cell]["pins"].get(pin, {}).get("direction") == "output":
-                    drivers[nets[0]] = (inst, pin)
+                    drivers.setdefault(nets[0], []).append((inst, pin))
+    for net, source in module["alias"].items():
+        drivers.setdefault(net, []).append(("assign", source))
 
     chains = {}
     for index in range(module["outputs"].get("scan_out", 0)):
-        net = f"scan_out[{index}]"
-        length = inversion = 0
-        fault = None
-        visited = set()
-        while fault is None:
-            if net in module["alias"]:
-                net = module["alias"][net]
-                continue
-            if re.fullmatch(r"scan_in\[\d+\]", net):
-                if net != f"scan_in[{index}]":
-                    fault = f"starts at {net}"
-                break
-            if net not in drivers:
-                fault = f"net {net} has no driver"
-                break
-            inst, pin = drivers[net]
-            cell, pins = module["insts"][inst]
-            if inst in visited:
-                fault = f"loops at {inst}"
-                break
-            visited.add(inst)
-            if cell == SLICE:
-                bit = int(re.search(r"\[(\d+)\]", pin).group(1))
-                inner = slice_chains.get(bit)
-                if inner is None or inner[2]:
-                    fault = f"{inst} chain {bit} is broken"
-                    break
-                length += inner[0]
-                inversion ^= inner[1]
-                net = dict(bit_names("scan_in", pins["scan_in"], 4))[f"scan_in[{bit}]"]
-                continue
-            library = cells[cell]
-            inputs = [p for p, a in library["pins"].items() if a.get("direction") == "input"]
-            function = library["pins"][pin].get("function", "")
-            polarity = scan_polarity(library, pin)
-            if polarity is not None:
-                length += 1
-                inversion ^= polarity
-                net = pins.get("SI", [None])[0]
-            elif len(inputs) == 1 and function.replace(" ", "") in (inputs[0], f"!{inputs[0]}", f"({inputs[0]})"):
-                inversion ^= function.startswith("!")
-                net = pins.get(inputs[0], [None])[0]
-            else:
-                fault = f"{inst} ({cell}) on the chain"
-            if net is None:
-                fault = f"{inst} has no scan input"
-        chains[index] = (length, inversion, fault)
+        chains[index] = trace_back(module, drivers, cells, slice_chains, f"scan_out[{index}]", index)
     return chains
+
+
+def trace_back(module, drivers, cells, slice_chains, net, index):
+    """Flops and inversions from a net back to scan_in, and the first fault seen."""
+    length = inversion = 0
+    fault = None
+    visited = set()
+    while True:
+        if re.fullmatch(r"scan_in\[\d+\]", net):
+            if net != f"scan_in[{index}]":
+                fault = fault or f"starts at {net}"
+            return length, inversion, fault
+        sources = drivers.get(net, [])
+        if len(sources) > 1:
+            # Report the short, and follow the source that still leads to scan_in
+            names = ", ".join(f"{inst}/{pin}" for inst, pin in sources)
+            fault = fault or f"net {net} has {len(sources)} drivers ({names})"
+            drivers = {**drivers}
+            for source in sources:
+                drivers[net] = [source]
+                found = trace_back(module, drivers, cells, slice_chains, net, index)
+                if not found[2]:
+                    return length + found[0], inversion ^ found[1], fault
+            return length, inversion, fault
+        if not sources:
+            return length, inversion, fault or f"net {net} has no driver"
+        inst, pin = sources[0]
+        if inst == "assign":
+            net = pin
+            continue
+        cell, pins = module["insts"][inst]
+        if inst in visited:
+            return length, inversion, fault or f"loops at {inst}"
+        visited.add(inst)
+        if cell == SLICE:
+            bit = int(re.search(r"\[(\d+)\]", pin).group(1))
+            inner = slice_chains.get(bit)
+            if inner is None:
+                return length, inversion, fault or f"{inst} has no chain {bit}"
+            fault = fault or (f"{inst} chain {bit}: {inner[2]}" if inner[2] else None)
+            length += inner[0]
+            inversion ^= inner[1]
+            net = dict(bit_names("scan_in", pins["scan_in"], 4))[f"scan_in[{bit}]"]
+            continue
+        library = cells[cell]
+        inputs = [p for p, a in library["pins"].items() if a.get("direction") == "input"]
+        function = library["pins"][pin].get("function", "")
+        polarity = scan_polarity(library, pin)
+        if polarity is not None:
+            length += 1
+            inversion ^= polarity
+            net = pins.get("SI", [None])[0]
+        elif len(inputs) == 1 and function.replace(" ", "") in (inputs[0], f"!{inputs[0]}", f"({inputs[0]})"):
+            inversion ^= function.startswith("!")
+            net = pins.get(inputs[0], [None])[0]
+        else:
+            return length, inversion, fault or f"{inst} ({cell}) on the chain"
+        if net is None:
+            return length, inversion, fault or f"{inst} has no scan input"
 
 
 # Simulation
@@ -329,9 +344,10 @@ def trace_chains(name, modules, cells, slice_chains):
 def testbench(name, module, level, cycles, chains):
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
     ports = []
-    for port, width in list(module["inputs"].items()) + list(module["outputs"].items()):
-        lines.append(f"  logic {f'[{width - 1}:0] ' if width else ''}{port};")
-        ports.append(f".{port}({port})")
+    for kind, group in (("logic", module["inputs"]), ("wire", module["outputs"])):
+        for port, width in group.items():
+            lines.append(f"  {kind} {f'[{width - 1}:0] ' if width else ''}{port};")
+            ports.append(f".{port}({port})")
     lines.append(f"  {name} dut ({', '.join(ports)});")
     lines += [f"  logic [{chains - 1}:0] stimulus [{cycles}];", "  integer t, log;", "  initial begin",
               '    $readmemb("stimulus.txt", stimulus);', '    log = $fopen("response.txt", "w");']
@@ -409,7 +425,7 @@ def main():
     for index, (length, inversion, fault) in chains.items():
         if fault:
             report(False, "netlist", f"scan_out[{index}] traced back over {length} flops, {fault}")
-    known = [length for length, _, fault in chains.values() if not fault]
+    known = [length for length, _, _ in chains.values() if length]
     scan_flops = sum(1 for m in modules.values() for cell, _ in m["insts"].values() if cell.startswith("SDF"))
     cycles = (max(known) if known else scan_flops) + MARGIN
 
@@ -418,6 +434,12 @@ def main():
         file.write("// Generated by scripts/scan_shift_sim.py from the ASAP7 Liberty functions\n")
         for cell in sorted(cells):
             file.write(cell_model(cell, cells[cell]) + "\n\n")
+        # Tap, fill and decap cells have no Liberty view and no pins in the netlist
+        for cell in sorted(used - set(cells) - set(modules)):
+            if not any(pins for m in modules.values() for kind, pins in m["insts"].values() if kind == cell):
+                file.write(f"module {cell};\nendmodule\n\n")
+    # A random pattern lines up with the response at one delay only, so that
+    # delay is the chain's length and a stuck or skipped bit cannot hide.
     rng = random.Random(1)
     count = len(chains)
     sent = ["".join(rng.choice("01") for _ in range(cycles)) for _ in range(count)]
@@ -434,10 +456,11 @@ def main():
                                   os.path.join(out, "scan_shift_tb.sv")] + sources,
                                  capture_output=True, text=True)
     if compile_run.returncode:
-        print(compile_run.stdout + compile_run.stderr)
+        print("\n".join((compile_run.stdout + compile_run.stderr).splitlines()[:20]))
         report(False, "simulation", "iverilog could not build the netlist simulation")
         sys.exit(1)
-    subprocess.run(["vvp", "-n", image], cwd=out, check=True, stdout=subprocess.DEVNULL)
+    with open(os.path.join(out, "simulation.log"), "w") as log:
+        subprocess.run(["vvp", "-n", image], cwd=out, check=True, stdout=log, stderr=subprocess.STDOUT)
     with open(os.path.join(out, "response.txt")) as file:
         rows = [line.strip().lower() for line in file]
     if len(rows) != cycles:
@@ -465,4 +488,5 @@ def main():
     sys.exit(1 if misses else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

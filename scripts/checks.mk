@@ -1,0 +1,97 @@
+# Our own checks of what the sign-off command does not measure
+
+CHECKS_BUILD := $(BUILD)/checks
+CLEAN_DIRS += $(CHECKS_BUILD)
+CI_TARGETS += checks-bad
+
+# Databases checked; the final ones once the flow writes them
+CHECK_SLICE_DB ?= $(BUILD)/tmc_slice/3_place.odb
+CHECK_TOP_DB ?= $(BUILD)/tmc/3_place.odb
+CHECK_SLICE_FINAL ?= $(BUILD)/tmc_slice/6_final.odb
+CHECK_TOP_FINAL ?= $(BUILD)/tmc/6_final.odb
+
+.PHONY: checks checks-bad scan-shift-sim scan-shift-sim-bad reset-sim reset-sim-bad \
+  flat-timing flat-timing-estimate flat-timing-bad check-targets check-targets-bad
+
+checks: scan-shift-sim reset-sim flat-timing check-targets
+
+checks-bad: scan-shift-sim-bad reset-sim-bad flat-timing-bad check-targets-bad
+
+# Scan shift simulation
+scan-shift-sim:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/scan_shift_sim.py slice $(CHECK_SLICE_DB) | tee $(CHECKS_BUILD)/scan_shift_slice.txt
+	python3 scripts/scan_shift_sim.py top $(CHECK_TOP_DB) --slice $(CHECK_SLICE_DB) \
+	  | tee $(CHECKS_BUILD)/scan_shift_top.txt
+
+# A slice netlist with one flop that never shifts and one chain cut short
+scan-shift-sim-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	if python3 scripts/scan_shift_sim.py slice tests/cases/scan_chain_faults.v --out $(CHECKS_BUILD)/bad \
+	  > $(CHECKS_BUILD)/scan_shift_bad.txt; then \
+	  echo "scan_shift_sim passed a netlist with broken chains"; exit 1; fi
+	cat $(CHECKS_BUILD)/scan_shift_bad.txt
+	grep -q '^MISS shift: scan_in\[1\]' $(CHECKS_BUILD)/scan_shift_bad.txt
+	grep -q '^MISS netlist: scan_out\[2\]' $(CHECKS_BUILD)/scan_shift_bad.txt
+	grep -q '^PASS shift: scan_in\[0\]' $(CHECKS_BUILD)/scan_shift_bad.txt
+
+# Four-state reset simulation
+reset-sim:
+	scripts/reset_sim.sh slice $(CHECKS_BUILD)/reset
+	scripts/reset_sim.sh top $(CHECKS_BUILD)/reset
+
+# A slice whose result valid flop has no reset
+reset-sim-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	if scripts/reset_sim.sh slice $(CHECKS_BUILD)/bad tests/cases/reset_unknown_slice.sv \
+	  > $(CHECKS_BUILD)/reset_sim_bad.txt; then \
+	  echo "reset_sim passed a slice with an unknown output"; exit 1; fi
+	cat $(CHECKS_BUILD)/reset_sim_bad.txt
+	grep -q '^MISS res_valid' $(CHECKS_BUILD)/reset_sim_bad.txt
+	grep -q '^PASS res_end' $(CHECKS_BUILD)/reset_sim_bad.txt
+
+# Flat timing across both levels
+flat-timing:
+	@mkdir -p $(CHECKS_BUILD)
+	tclsh scripts/flat_timing.tcl | tee $(CHECKS_BUILD)/flat_timing.txt
+
+flat-timing-estimate:
+	@mkdir -p $(CHECKS_BUILD)
+	FLAT_TMC_DB=$(CHECK_TOP_DB) FLAT_TMC_SLICE_DB=$(CHECK_SLICE_DB) \
+	  tclsh scripts/flat_timing.tcl --estimate | tee $(CHECKS_BUILD)/flat_timing_estimate.txt
+
+# Two levels in miniature whose clock reaches one register through ten
+# buffers, and whose test clock reaches none
+FLAT_FAULTS := tests/cases/flat_timing_faults
+flat-timing-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	if FLAT_TMC_NETLIST=$(FLAT_FAULTS)/tmc.v FLAT_TMC_SPEF=$(FLAT_FAULTS)/tmc.spef \
+	  FLAT_TMC_SLICE_NETLIST=$(FLAT_FAULTS)/tmc_slice.v FLAT_TMC_SLICE_SPEF=$(FLAT_FAULTS)/tmc_slice.spef \
+	  tclsh scripts/flat_timing.tcl --out $(CHECKS_BUILD)/bad/flat_timing > $(CHECKS_BUILD)/flat_timing_bad.txt; then \
+	  echo "flat_timing passed a design with a hold violation and skew"; exit 1; fi
+	cat $(CHECKS_BUILD)/flat_timing_bad.txt
+	grep -q '^MISS hold: func ff' $(CHECKS_BUILD)/flat_timing_bad.txt
+	grep -q '^MISS skew' $(CHECKS_BUILD)/flat_timing_bad.txt
+	grep -q '^MISS clocks: shift ss' $(CHECKS_BUILD)/flat_timing_bad.txt
+	grep -q '^PASS latency: 0 clock pins' $(CHECKS_BUILD)/flat_timing_bad.txt
+	! grep -q '^MISS session' $(CHECKS_BUILD)/flat_timing_bad.txt
+
+# Targets the sign-off command does not measure
+check-targets:
+	@mkdir -p $(CHECKS_BUILD)
+	$(OPENROAD_PYTHON) scripts/check_targets.py --slice $(CHECK_SLICE_FINAL) --top $(CHECK_TOP_FINAL) \
+	  | tee $(CHECKS_BUILD)/check_targets.txt
+
+# A slice too full, mostly SLVT and routed on M7, a top with VDDA on VDD and a
+# signal on M8, and drops that add up to 2.4% on VDD
+check-targets-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	if $(OPENROAD_PYTHON) scripts/check_targets.py --slice tests/cases/targets_faults_slice.def \
+	  --top tests/cases/targets_faults_top.def --reports tests/cases/targets_faults_reports \
+	  --lef $(TECH_LEF) $(call cell_lefs,RVT SLVT) > $(CHECKS_BUILD)/check_targets_bad.txt; then \
+	  echo "check_targets passed a design with known faults"; exit 1; fi
+	grep -E '^(PASS|MISS)' $(CHECKS_BUILD)/check_targets_bad.txt
+	for item in 'utilization: slice' 'routing_layers: slice' 'routing_layers: top' 'vdda: 1 VDDA shapes' \
+	  'slvt: slice' 'ir_drop: VDD:'; do \
+	  grep -q "^MISS $$item" $(CHECKS_BUILD)/check_targets_bad.txt \
+	    || { echo "check_targets missed the fault $$item"; exit 1; }; done

@@ -1,0 +1,153 @@
+#!/usr/bin/env tclsh
+# Flat timing across the top and its slices, with each level's parasitics
+#
+# usage: tclsh scripts/flat_timing.tcl [--estimate] [--out DIR]
+# With --estimate the placed databases are read and their parasitics estimated
+# from placement. Otherwise the final netlists and extracted SPEF are read.
+
+set estimate [expr {"--estimate" in $argv}]
+set out build/checks/flat_timing
+if { [set index [lsearch $argv --out]] >= 0 } {
+  set out [lindex $argv [expr {$index + 1}]]
+}
+file mkdir $out
+set platform $env(FLOW_HOME)/platforms/asap7
+set misses 0
+
+proc report { ok item detail } {
+  global misses
+  puts "[expr {$ok ? "PASS" : "MISS"}] $item: $detail"
+  if { !$ok } {
+    incr misses
+  }
+}
+
+# Liberty of each corner: every Vt of the kit, the SRAM's typical view and the PLL
+set nldm $platform/lib/NLDM
+proc corner_libs { corner } {
+  global nldm
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+      lappend libs $nldm/asap7sc7p5t_[format $group $vt [string toupper $corner]]
+    }
+  }
+  lappend libs $nldm/fakeregfile_64x64.lib views/tmc_pll_$corner.lib
+  return $libs
+}
+
+# Netlists and parasitics of both levels
+# Extracted parasitics differ by corner, and the estimate serves both corners.
+set levels {tmc build/tmc tmc_slice build/tmc_slice}
+foreach {level folder} $levels {
+  if { $estimate } {
+    set database $folder/3_place.odb
+    if { [info exists env(FLAT_[string toupper $level]_DB)] } {
+      set database $env(FLAT_[string toupper $level]_DB)
+    }
+    set netlist($level) $out/$level.v
+    foreach corner {ss ff} {
+      set spef($level,$corner) $out/$level.spef
+    }
+    if { ![file exists $database] } {
+      report 0 inputs "$database is missing"
+      continue
+    }
+    set env(DATABASE) $database
+    set env(NETLIST) $netlist($level)
+    set env(SPEF) $spef($level,ss)
+    set env(PLATFORM_DIR) $platform
+    set env(LIBS) [corner_libs ss]
+    if { [catch {exec openroad -exit -no_splash -no_init -threads 1 scripts/flat_timing_estimate.tcl \
+                   >& $out/${level}_estimate.log}] } {
+      report 0 inputs "parasitics of $database not estimated, see $out/${level}_estimate.log"
+    }
+  } else {
+    set netlist($level) $folder/6_final.v
+    foreach corner {ss ff} {
+      set spef($level,$corner) $folder/6_final_$corner.spef
+    }
+  }
+
+  # Other views for a trial, one SPEF for both corners
+  set name [string toupper $level]
+  if { [info exists env(FLAT_${name}_NETLIST)] } {
+    set netlist($level) $env(FLAT_${name}_NETLIST)
+    foreach corner {ss ff} {
+      set spef($level,$corner) $env(FLAT_${name}_SPEF)
+    }
+  }
+}
+foreach {key name} [concat [array get netlist] [array get spef]] {
+  if { ![file exists $name] } {
+    report 0 inputs "$name is missing"
+  }
+}
+if { $misses } {
+  puts "FLAT TIMING FAIL"
+  exit 1
+}
+
+# One corner and one mode per session
+foreach mode {func shift} {
+  foreach corner {ss ff} {
+    set env(LIBS) [corner_libs $corner]
+    set env(TOP_NETLIST) $netlist(tmc)
+    set env(SLICE_NETLIST) $netlist(tmc_slice)
+    set env(TOP_SPEF) $spef(tmc,$corner)
+    set env(SLICE_SPEF) $spef(tmc_slice,$corner)
+    set env(SDC) constraints/tmc_$mode.sdc
+    set env(MODE) $mode
+    set env(CORNER) $corner
+    set env(ESTIMATE) $estimate
+    set env(LATENCY) [expr {$mode == "func" && $corner == "ss" && !$estimate}]
+    set log $out/${mode}_$corner.log
+    if { [catch {exec sta -exit -no_splash scripts/flat_timing_session.tcl >& $log}] } {
+      report 0 session "$mode $corner did not finish, see $log"
+      continue
+    }
+    set text [read [set file [open $log]]]
+    close $file
+
+    if { ![regexp -line "^unclocked registers $mode $corner (\\d+)\$" $text -> unclocked] } {
+      set unclocked "an unknown number of"
+    }
+    report [expr {$unclocked == 0}] clocks "$mode $corner, $unclocked registers without a clock"
+
+    foreach check {setup hold} {
+      if { ![regexp -line "^$check $mode $corner (\\S+) (\\S+)\$" $text -> wns tns] } {
+        report 0 $check "$mode $corner has no result, see $log"
+        continue
+      }
+      report [expr {$wns >= 0}] $check "$mode $corner WNS $wns ps, TNS $tns ps"
+    }
+  }
+}
+
+# Clock tree from the PLL output, function mode at SS
+if { $estimate } {
+  report 0 latency "not measured, the placed databases have no clock tree"
+} else {
+  set log $out/func_ss.log
+  set text [read [set file [open $log]]]
+  close $file
+  if { ![regexp -line {^setup func ss } $text] } {
+    report 0 latency "not measured, the func ss session failed"
+    puts "FLAT TIMING FAIL"
+    exit 1
+  }
+  set unclocked [regexp -all -line {^no arrival at } $text]
+  report [expr {$unclocked == 0}] latency "$unclocked clock pins without a clock_core arrival"
+  if { [regexp -line {^latency (\d+) (\S+) (\S+) (\S+) (\S+)$} $text -> sinks shortest longest first last] } {
+    report [expr {$longest <= 595}] latency "$sinks clock pins, insertion delay $shortest to $longest ps (at most 595), latest $last"
+    set skew [format %.1f [expr {$longest - $shortest}]]
+    report [expr {$skew <= 100}] skew "$skew ps (at most 100), earliest $first"
+  } else {
+    report 0 latency "no latency result, see $log"
+  }
+}
+
+puts "FLAT TIMING [expr {$misses ? "FAIL" : "PASS"}]"
+exit [expr {$misses ? 1 : 0}]
