@@ -17,12 +17,13 @@ checks: scan-shift-sim reset-sim flat-timing check-targets
 
 checks-bad: scan-shift-sim-bad reset-sim-bad flat-timing-bad check-targets-bad
 
-# Scan shift simulation
+# Scan shift simulation. The top runs in Verilator because Icarus needs most
+# of an hour for its chains.
 scan-shift-sim:
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/scan_shift_sim.py slice $(CHECK_SLICE_DB) | tee $(CHECKS_BUILD)/scan_shift_slice.txt
 	python3 scripts/scan_shift_sim.py top $(CHECK_TOP_DB) --slice $(CHECK_SLICE_DB) \
-	  | tee $(CHECKS_BUILD)/scan_shift_top.txt
+	  --simulator verilator --jobs $(THREADS) | tee $(CHECKS_BUILD)/scan_shift_top.txt
 
 # A slice netlist with one flop that never shifts and one chain cut short
 scan-shift-sim-bad:
@@ -34,13 +35,22 @@ scan-shift-sim-bad:
 	grep -q '^MISS shift: scan_in\[1\]' $(CHECKS_BUILD)/scan_shift_bad.txt
 	grep -q '^MISS netlist: scan_out\[2\]' $(CHECKS_BUILD)/scan_shift_bad.txt
 	grep -q '^PASS shift: scan_in\[0\]' $(CHECKS_BUILD)/scan_shift_bad.txt
+	if python3 scripts/scan_shift_sim.py slice tests/cases/scan_chain_faults.v --out $(CHECKS_BUILD)/bad_verilator \
+	  --simulator verilator > $(CHECKS_BUILD)/scan_shift_bad_verilator.txt; then \
+	  echo "scan_shift_sim passed a netlist with broken chains in Verilator"; exit 1; fi
+	cat $(CHECKS_BUILD)/scan_shift_bad_verilator.txt
+	grep -q '^MISS shift: scan_in\[1\]' $(CHECKS_BUILD)/scan_shift_bad_verilator.txt
+	grep -q '^PASS shift: scan_in\[0\]' $(CHECKS_BUILD)/scan_shift_bad_verilator.txt
 
-# Four-state reset simulation
-reset-sim:
-	scripts/reset_sim.sh slice $(CHECKS_BUILD)/reset
-	scripts/reset_sim.sh top $(CHECKS_BUILD)/reset
+# Four-state reset simulation of the slice RTL and the top netlist
+reset-sim: top-synth slice-synth
+	status=0; \
+	scripts/reset_sim.sh slice $(CHECKS_BUILD)/reset || status=1; \
+	scripts/reset_sim.sh top $(CHECKS_BUILD)/reset $(TOP_BUILD)/1_synth.v $(SLICE_BUILD)/1_synth.v || status=1; \
+	exit $$status
 
-# A slice whose result valid flop has no reset
+# A slice whose result valid flop has no reset, and a top netlist whose
+# cand_first flop has none
 reset-sim-bad:
 	@mkdir -p $(CHECKS_BUILD)
 	if scripts/reset_sim.sh slice $(CHECKS_BUILD)/bad tests/cases/reset_unknown_slice.sv \
@@ -49,6 +59,13 @@ reset-sim-bad:
 	cat $(CHECKS_BUILD)/reset_sim_bad.txt
 	grep -q '^MISS res_valid' $(CHECKS_BUILD)/reset_sim_bad.txt
 	grep -q '^PASS res_end' $(CHECKS_BUILD)/reset_sim_bad.txt
+	if scripts/reset_sim.sh top $(CHECKS_BUILD)/bad tests/cases/reset_unknown_top.v \
+	  > $(CHECKS_BUILD)/reset_sim_top_bad.txt; then \
+	  echo "reset_sim passed a top netlist with an unknown output"; exit 1; fi
+	cat $(CHECKS_BUILD)/reset_sim_top_bad.txt
+	grep -q '^MISS cand_first' $(CHECKS_BUILD)/reset_sim_top_bad.txt
+	grep -q '^PASS cand_valid' $(CHECKS_BUILD)/reset_sim_top_bad.txt
+	grep -q '^PASS u_slice_7.res_valid' $(CHECKS_BUILD)/reset_sim_top_bad.txt
 
 # Flat timing across both levels
 flat-timing:
