@@ -86,6 +86,12 @@ module tmc_config
   logic [15:0]                    pick_data;
   logic                           shared_sent;
   logic [5:0]                     shared_sent_index;
+  logic [SLICES-1:0]              send_valid;
+  logic [7:0]                     send_addr;
+  logic [SLICES-1:0][15:0]        send_data;
+  logic [SLICES-1:0]              sector_held;
+  logic                           shared_held;
+  logic [5:0]                     shared_held_index;
 
   // events in flight
   always_ff @(posedge clk) begin
@@ -227,19 +233,34 @@ module tmc_config
   end
 
   always_comb begin
-    slice_cfg_addr = any_sector ? ADDR_SECTOR : pick_addr;
+    send_addr = any_sector ? ADDR_SECTOR : pick_addr;
     for (int k = 0; k < SLICES; k++) begin
-      slice_cfg_valid[k] = sector_send[k] || shared_send;
-      slice_cfg_data[k] = pick_data;
+      send_valid[k] = sector_send[k] || shared_send;
+      send_data[k] = pick_data;
       if (sector_send[k]) begin
-        slice_cfg_data[k] = {4'b0, sector_value[k][10:7], 1'b0, sector_value[k][6:0]};
+        send_data[k] = {4'b0, sector_value[k][10:7], 1'b0, sector_value[k][6:0]};
       end
       for (int t = 0; t < 2; t++) begin
         if (pend_sector[t] && pend_addr[t][2:0] == 3'(k)) begin
-          slice_cfg_data[k] = {4'b0, pend_data[t][11:8], 1'b0, pend_data[t][6:0]};
+          send_data[k] = {4'b0, pend_data[t][11:8], 1'b0, pend_data[t][6:0]};
         end
       end
     end
+  end
+
+  // Registered toward the trunks: the delivery decode and the wire to the
+  // stations do not fit one cycle together.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_cfg_valid <= '0;
+    end else begin
+      slice_cfg_valid <= send_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_cfg_addr <= send_addr;
+    slice_cfg_data <= send_data;
   end
 
   // deliveries in the trunk, repeated when a core reset meets them
@@ -247,14 +268,19 @@ module tmc_config
     if (!rst_n) begin
       sector_sent <= '0;
       shared_sent <= 1'b0;
+      sector_held <= '0;
+      shared_held <= 1'b0;
     end else begin
       sector_sent <= sector_send;
       shared_sent <= shared_send;
+      sector_held <= sector_sent;
+      shared_held <= shared_sent;
     end
   end
 
   always_ff @(posedge clk) begin
     shared_sent_index <= pick;
+    shared_held_index <= shared_sent_index;
   end
 
   always_comb begin
@@ -271,11 +297,12 @@ module tmc_config
       sector_dirty <= '1;
       shared_dirty <= '0;
     end else begin
-      sector_dirty <= rst_n ? '0 : (sector_dirty | sector_sent);
+      sector_dirty <= rst_n ? '0 : (sector_dirty | sector_sent | sector_held);
       for (int i = 0; i < SHARED; i++) begin
         shared_dirty[i] <= (shared_dirty[i] && !(shared_send && pick == 6'(i)))
                            || shared_commit[i]
-                           || (!rst_n && shared_sent && shared_sent_index == 6'(i));
+                           || (!rst_n && shared_sent && shared_sent_index == 6'(i))
+                           || (!rst_n && shared_held && shared_held_index == 6'(i));
       end
     end
   end
