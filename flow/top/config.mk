@@ -15,8 +15,15 @@ export SYNTH_BLACKBOXES = tmc_slice tmc_pll fakeregfile_64x64
 export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 998
 
-# Kept apart so that placement and scan find the trunk stations and the
-# synchronizer stages by their instance names. The slang front end names each
+# The stock adder map (FAx1, HAxp5) gives slow ripple carries, which sat on the
+# merge stages' end-marker counts and the ingress error counts
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Units that placement holds in a region of their own stay modules, so that
+# every cell of theirs keeps the instance prefix and joins the region. Scan
+# finds the synchronizer stages by name. The slang front end names each
 # module instance apart, after its path.
 export SYNTH_KEEP_MODULES = tmc_sync$$tmc.u_clock_reset.u_sync_warm \
+                            tmc_ingress$$tmc.u_ingress tmc_east$$tmc.u_east \
                             tmc_trunk$$tmc.u_trunk_south tmc_trunk$$tmc.u_trunk_north

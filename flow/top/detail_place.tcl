@@ -1,16 +1,15 @@
 # tmc detailed placement, placement and supply checks, placed timing
 source $::env(FLOW_COMMON)/util.tcl
+source [file dirname [info script]]/checks.tcl
 open_stage
 
-# Repair buffers join no station region, and a few land deep inside one, more
-# than the default 27 um from a legal site outside it.
-detailed_placement -max_displacement {60 60}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-detailed_placement -max_displacement {60 60}
+detailed_placement
 check_placement -verbose
 
 connect_supplies
@@ -21,6 +20,6 @@ foreach net {VDD VSS VDDA} {
 }
 
 report_cell_mix
-check_constraints
+check_top_constraints
 report_placed_timing $::env(REPORTS)/3_place_timing.txt
 write_stage

@@ -90,32 +90,54 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
     [$pll_box xMin] [$pll_box yMin] [$pll_box xMax] $pin_bottom
 }
 
+# Placement region, an inclusive box for the cells whose names match
+proc add_region {block name x0 y0 x1 y1 patterns} {
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "region $name: $members cells"
+}
+
 # Trunk stations halfway along each row, between slices 1 and 2 (5 and 6). The lower
 # station sits above the PLL keep-out, the upper one in the north strip.
 set station_w 60.0
 set middle [expr {$west_strip + 2 * $slice_w + 1.5 * $channel}]
-set lower_y0 [expr {$margin + $pll_h + $keepout}]
-set lower_y1 [expr {$south_strip - 1.0}]
-set upper_y0 [expr {$die_h - $north_strip + 1.0}]
-set upper_y1 [expr {$die_h - $margin}]
-foreach {name pattern y0 y1} [list \
-  station_south $::env(TOP_STATION_SOUTH) $lower_y0 $lower_y1 \
-  station_north $::env(TOP_STATION_NORTH) $upper_y0 $upper_y1] {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region \
-    [expr {round(($middle - $station_w / 2) * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round(($middle + $station_w / 2) * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "region $name: $members registers"
-}
+add_region $block station_south [expr {$middle - $station_w / 2}] [expr {$margin + $pll_h + $keepout}] \
+  [expr {$middle + $station_w / 2}] [expr {$south_strip - 1.0}] [list $::env(TOP_STATION_SOUTH)]
+add_region $block station_north [expr {$middle - $station_w / 2}] [expr {$die_h - $north_strip + 1.0}] \
+  [expr {$middle + $station_w / 2}] [expr {$die_h - $margin}] [list $::env(TOP_STATION_NORTH)]
+
+# Ingress in the west strip beside its pins, and the merge end, filter and output
+# registers in the east strip beside theirs
+set east_edge [expr {$west_strip + 4 * $slice_w + 3 * $channel}]
+add_region $block ingress $margin $margin [expr {$west_strip - 1.0}] [expr {$die_h - $margin}] \
+  [list $::env(TOP_INGRESS)]
+add_region $block east [expr {$east_edge + 1.0}] $margin [expr {$die_w - $margin}] [expr {$die_h - $margin}] \
+  [list $::env(TOP_EAST)]
+
+# The reset synchronizers drive every control register of the top and the slices'
+# reset pins in one cycle, so they sit in the middle of the die, where the central
+# channel meets the middle vertical channel.
+set reset_x [expr {$west_strip + 2 * $slice_w + $channel}]
+set reset_y [expr {[snap $south_strip $row] + $slice_h}]
+add_region $block reset $reset_x $reset_y [expr {$reset_x + $channel}] [expr {$reset_y + $channel}] \
+  [list $::env(TOP_RESET_SYNC)]
 
 # Pins: data in on the west edge, candidates out on the east edge, clocking, resets and
 # scan on the south edge beside the PLL.

@@ -2,6 +2,7 @@
 source $::env(FLOW_COMMON)/util.tcl
 source $::env(FLOW_COMMON)/scan_replace.tcl
 source $::env(FLOW_COMMON)/scan_stitch.tcl
+source [file dirname [info script]]/checks.tcl
 open_stage
 
 # Synchronizer stages stay plain flops. The output controls keep their asynchronous
@@ -15,5 +16,5 @@ set last [expr {$first + $::env(TOP_CHAINS) - 1}]
 stitch_scan_chains [bits scan_in $first $last] [bits scan_out $first $last]
 
 check_supplies
-check_constraints
+check_top_constraints
 write_stage

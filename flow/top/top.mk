@@ -11,8 +11,11 @@ TOP_RTL := rtl/common/tmc_pkg.sv \
   $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/tmc_func.sdc
 
-# Slice abstract: the slice flow's once it exists, else a placeholder of the planned size
+# Slice abstract: the slice flow's once it exists, else a placeholder of the size
+# that the slice's floorplan gives
 TOP_PLACEHOLDER := $(TOP_BUILD)/placeholder
+TOP_PLACEHOLDER_WIDTH := $(shell python3 -c "print($(SLICE_CORE_WIDTH) + 2 * $(SLICE_CORE_MARGIN))")
+TOP_PLACEHOLDER_HEIGHT := $(shell python3 -c "print($(SLICE_CORE_HEIGHT) + 2 * $(SLICE_CORE_MARGIN))")
 ifneq ($(wildcard $(BUILD)/tmc_slice/tmc_slice.lef),)
 TOP_SLICE_LEF := $(BUILD)/tmc_slice/tmc_slice.lef
 TOP_SLICE_LIB := $(BUILD)/tmc_slice/tmc_slice_SS.lib
@@ -37,11 +40,15 @@ TOP_PNR_VT := LVT RVT
 TOP_TAPCELL := TAPCELL_ASAP7_75t_L
 TOP_STATION_SOUTH := u_trunk_south/*
 TOP_STATION_NORTH := u_trunk_north/*
+TOP_INGRESS := u_ingress/*
+TOP_EAST := u_east/*
+TOP_RESET_SYNC := u_clock_reset.u_sync_*
 TOP_PLACE_DENSITY := 0.55
 TOP_SCAN_CHAINS := 4
 TOP_SCAN_FIRST := 32
 TOP_FLOORPLAN_SETTINGS := TAPCELL=$(TOP_TAPCELL) STATION_SOUTH=$(TOP_STATION_SOUTH) \
-  STATION_NORTH=$(TOP_STATION_NORTH)
+  STATION_NORTH=$(TOP_STATION_NORTH) INGRESS=$(TOP_INGRESS) EAST=$(TOP_EAST) \
+  RESET_SYNC=$(TOP_RESET_SYNC)
 TOP_PLACE_SETTINGS := DENSITY=$(TOP_PLACE_DENSITY) CHAINS=$(TOP_SCAN_CHAINS) \
   SCAN_FIRST=$(TOP_SCAN_FIRST)
 
@@ -53,7 +60,7 @@ TOP_ENV := DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=$(TOP_COMMON) 
   CORNERS=slow SLOW_LIBS="$(call corner_libs,$(TOP_PNR_VT),SS) $(TOP_SLICE_LIB) $(TOP_PLL_LIB) $(SRAM_LIB)" \
   SDC=$(TOP_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" REPORTS=$(TOP_BUILD)/reports \
   $(foreach v,$(TOP_FLOORPLAN_SETTINGS) $(TOP_PLACE_SETTINGS),TOP_$(v))
-TOP_COMMON_TCL := $(TOP_COMMON)/util.tcl
+TOP_COMMON_TCL := $(TOP_COMMON)/util.tcl $(TOP_FLOW)/checks.tcl
 TOP_PNR_SETTINGS := VT=$(TOP_PNR_VT) THREADS=$(THREADS)
 
 # Runs one stage: INPUT is the first prerequisite of the stamp, OUTPUT the target
@@ -78,10 +85,11 @@ top-place: $(TOP_BUILD)/3_place.odb
 
 # Placeholder slice abstract, never a hand-off view
 $(TOP_STAMPS)/placeholder.hash: FORCE
-	@$(HASH) $@ "" $(TOP_FLOW)/slice_placeholder.py doc/interface.rst
+	@$(HASH) $@ "$(TOP_PLACEHOLDER_WIDTH) $(TOP_PLACEHOLDER_HEIGHT)" $(TOP_FLOW)/slice_placeholder.py doc/interface.rst
 
 $(TOP_PLACEHOLDER)/tmc_slice.lef $(TOP_PLACEHOLDER)/tmc_slice_ss.lib &: $(TOP_STAMPS)/placeholder.hash
-	python3 $(TOP_FLOW)/slice_placeholder.py --out $(TOP_PLACEHOLDER)
+	python3 $(TOP_FLOW)/slice_placeholder.py --out $(TOP_PLACEHOLDER) \
+	  --width $(TOP_PLACEHOLDER_WIDTH) --height $(TOP_PLACEHOLDER_HEIGHT)
 
 # Synthesis (ORFS)
 $(TOP_STAMPS)/synth.hash: $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) FORCE
