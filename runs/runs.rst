@@ -52,3 +52,47 @@ placement parasitics. Area is standard-cell area without macros.
      - n/a
      - n/a
      - ``sizing-lanes.rst``
+   * - top-r2
+     - 64dc5ef (patched)
+     - tmc
+     - global placement and repair
+     - -3488
+     - -5,680,000
+     - not run
+     - not recorded
+     - not run
+     - 15,560
+     - ``top-r2-regions.rst``
+   * - top-r3
+     - 64dc5ef
+     - tmc
+     - detailed placement and repair
+     - -400.1
+     - -189,745
+     - not run
+     - 0.20% of tiles
+     - not run
+     - 6,577
+     - ``top-r3-r5-placement.rst``
+   * - top-r4
+     - 64dc5ef
+     - tmc
+     - detailed placement and repair
+     - -186.9
+     - -2,006
+     - not run
+     - 0.69% of tiles
+     - not run
+     - 6,390
+     - ``top-r3-r5-placement.rst``
+   * - top-r6
+     - 872bcf8
+     - tmc
+     - detailed placement and repair
+     - +3.4
+     - 0
+     - not run
+     - 0.60% of tiles
+     - not run
+     - 6,383
+     - ``top-r3-r5-placement.rst`` (r5 is the same netlist)
