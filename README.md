@@ -12,25 +12,34 @@ filter, the clock and reset unit and the PLL as a black box.
 ![Placed slice: eight stub banks in two columns, the track buffer near the input edge, the claim table region in the middle](doc/images/tmc_slice_placed.png)
 
 The design is not signed off yet. The table below gives what is measured, with
-the commit and run of each figure; `runs/runs.rst` lists the runs.
+the commit and run of each figure; `runs/runs.rst` lists the runs and their
+records.
 
 | Target | Required | Measured | Commit, run | Status |
 | --- | --- | --- | --- | --- |
-| Function, 12 bench runs on the RTL | all pass | all pass | 2fe0f92, `signoff run --only lock,design,bench` both levels | closed |
-| Event interval | at most 450 cycles | 450 (mean in steady state; single trailer intervals 448 and 452) | 2fe0f92, bench `workload` | closed |
-| Output latency, last input beat to trailer | at most 600 cycles | 472 | 2fe0f92, bench `workload` | closed |
-| Input latency, west port to bank of the farthest slice | at most 6 cycles | 5 | 2fe0f92, bench `workload` and every run | closed |
+| Function, 12 bench runs on the RTL | all pass | all pass at both levels | 872bcf8, `signoff run --only lock,design,bench` | closed |
+| Mutants (all modules, control logic) | 26 of 30, 14 of 20 | top 28/30 and 14/20; slice 26/30 and 20/20 | 8a0e9e3, `signoff run --only mutants,coverage` | closed, at the bar |
+| Coverage, lines and branches | 90% | top 100% and 99.5%; slice 100% and 99.1% | 8a0e9e3, same run | closed |
+| Event interval | at most 450 cycles | 450 (mean in steady state; single trailer intervals 448 and 452) | 872bcf8, bench `workload` | closed |
+| Output latency, last input beat to trailer | at most 600 cycles | 472 | 872bcf8, bench `workload` | closed |
+| Input latency, west port to bank of the farthest slice | at most 6 cycles | 5 | 872bcf8, every bench run | closed |
 | `LANES` | 2 to 4, nearest 27,000 cells | 3 (2 misses the output bound at 608 cycles) | 00a543f, `runs/sizing-lanes.rst` | closed |
-| Slice size | estimated 27,000 cells | 54,627 cells, 13,710 flops (estimate corrected) | 7d50cc3, slice-r1 | corrected |
-| Top size | estimated 15,000 cells | 45,532 cells before the merge clock gates | 7d50cc3, top-r1 | open |
-| Slice setup at SS, placed | WNS no worse than -50 ps | +0.6 ps (ideal clocks) | 7d50cc3, slice-r1 | placement closed |
-| Top setup at SS, placed | WNS no worse than -50 ps | -1160 ps before the RTL fixes | 7d50cc3, top-r1 | open |
+| Slice size | estimated 27,000 cells | 54,627 cells, 13,710 flops at synthesis (estimate corrected) | 7d50cc3, slice-r1 | corrected |
+| Top size, own logic | estimated 15,000 cells | 33,770 cells, 9,304 flops at synthesis (estimate corrected) | 872bcf8, top-r6 | corrected |
+| Slice setup at SS, placed | WNS no worse than -50 ps | +0.6 ps (ideal clocks) | 7d50cc3, slice-r1 | closed for placement |
+| Top setup at SS, placed | WNS no worse than -50 ps | +3.4 ps (ideal clocks, slice as a placeholder abstract) | 872bcf8, top-r6 | closed for placement |
 | Slice utilization | 53% | 53.2% | 7d50cc3, slice-r1 | closed |
-| SLVT share | at most 28% of cells | slice 0.1% | 7d50cc3, slice-r1 | open for the top |
-| Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | not built yet | | open |
-| Static IR drop per rail, both levels added | at most 2% | not analysed yet | | open |
-| Flat timing across both levels, both modes | met | not run yet | | open |
-| DRC, LVS with the PLL abstract | clean | not run yet | | open |
+| SLVT share | at most 28% of cells | slice 0.1%, top 0% | slice-r1, top-r6 | closed for placement |
+| Scan shift through every chain | every chain shifts | 4 slice chains of 3,428 flops, 36 top chains, 0 misses | b2c9605, `make scan-shift-sim` on the placed databases | closed for placement |
+| Four-state reset simulation | no control output unknown | slice RTL and top netlist pass | 872bcf8, `make reset-sim` | closed |
+| Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | not measured on a built tree | | open |
+| Flat timing across both levels, both modes | met | not run on routed views | | open |
+| Static IR drop per rail, both levels added | at most 2% | not analysed | | open |
+| DRC, LVS with the PLL abstract | clean | not run | | open |
+| Full sign-off run of each level | SIGNOFF PASS | not run | | open |
+
+The RTL is frozen at commit 872bcf8. A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.
 
 ## Layout of the repository
 
