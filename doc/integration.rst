@@ -91,6 +91,8 @@ Test
 
 ``scan_in[35:0]`` and ``scan_out[35:0]`` are 36 chains: bits 4k+3 to 4k run
 through slice k and bits 35 to 32 through the top's own flops. Shift with
-``test_mode`` = 1 and ``scan_en`` = 1 on ``test_clk``. The chains invert,
-because the ASAP7 scan flop has only an inverted output. The synchronizer
+``test_mode`` = 1 and ``scan_en`` = 1 on ``test_clk``. Every link inverts,
+because the ASAP7 scan flop has only an inverted output, so a chain of odd
+length inverts end to end; the pattern generator must take the length of each
+chain from the final netlist. The synchronizer
 stages and the three output control flops are not in any chain.
