@@ -19,7 +19,10 @@ proc read_views { } {
   }
 }
 
-proc open_stage { } {
+# Views, the stage's input and its constraints. Once the clock tree is built,
+# the SDC measures the clock arrival at the registers, so the parasitics
+# (the script given) come before it.
+proc open_stage { { parasitics {} } } {
   read_views
   if { [file extension $::env(INPUT)] == ".v" } {
     read_verilog $::env(INPUT)
@@ -27,8 +30,9 @@ proc open_stage { } {
   } else {
     read_db $::env(INPUT)
   }
-  read_constraints $::env(SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  uplevel #0 $parasitics
+  read_constraints $::env(SDC)
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

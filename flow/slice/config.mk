@@ -8,6 +8,12 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_HIERARCHICAL = 0
 
+# The cleaner and the result buffer stay modules of their own, so that every
+# cell of the claim table and of its copy keeps its prefix and joins their
+# placement region. Everything else is flattened.
+export SYNTH_KEEP_MODULES = tmc_cleaner$$tmc_slice.u_cleaner \
+  tmc_result_buffer$$tmc_slice.u_result_buffer
+
 # Map at the slow corner, so that ABC sizes for the corner we sign off at
 export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 998

@@ -2,14 +2,23 @@
 source $::env(FLOW_COMMON)/util.tcl
 open_stage
 
+# The flow leaves the test controls free, so that repair buffers their nets
+# and fixes hold on the shift paths. Their setup belongs to the 10 ns shift
+# mode alone. The sign-off modes hold them by case analysis.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_false_path -setup -from [get_ports {test_mode scan_en}]
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
-detailed_placement
-check_placement -verbose
+# The CI variant legalizes only.
+if { !$::env(SLICE_CI) } {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+  check_placement -verbose
+}
 
 connect_supplies
 check_supplies

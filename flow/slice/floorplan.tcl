@@ -64,22 +64,33 @@ check_macros
 
 # Claim table region
 # The cleaner matches, compares and updates its claim table in one cycle, so
-# the table's flops are held together north of the lanes and south of the
-# result buffer. The region spans the space between the bank columns and is
-# sized for the table's scan flops at the density given.
+# all of its cells are held together north of the lanes. The result buffer
+# takes a copy of the whole table (about 3,000 bits) in one cycle, and with
+# the region's edge between them those wires overflowed M3 and M5 along it,
+# so the result buffer joins the region too. Synthesis keeps both modules.
+# The region spans the space between the bank columns and is sized for their
+# cells, with scan flops, at the density given.
+set scan_growth 1.25
 set table_area 0.0
 set table {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [string match u_cleaner.* [$inst getName]] && [$master isSequential] } {
-    lappend table $inst
-    set table_area [expr { $table_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  if { ![string match u_cleaner/* [$inst getName]] && ![string match u_result_buffer/* [$inst getName]] } {
+    continue
   }
+  set master [$inst getMaster]
+  set area [expr { [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  if { [$master isSequential] } {
+    set area [expr { $area * $scan_growth }]
+  }
+  lappend table $inst
+  set table_area [expr { $table_area + $area }]
 }
-set scan_growth 1.25
+if { [llength $table] == 0 } {
+  utl::error FLW 14 "no cells of u_cleaner or u_result_buffer in the netlist"
+}
 set region_left [expr { $core_left + $sram_width + 10 }]
 set region_right [expr { $core_right - $sram_width - 10 }]
-set region_height [expr { $table_area * $scan_growth / $::env(SLICE_CLEANER_DENSITY) / ($region_right - $region_left) }]
+set region_height [expr { $table_area / $::env(SLICE_CLEANER_DENSITY) / ($region_right - $region_left) }]
 set region_bottom [expr { $core_bottom + $::env(SLICE_CLEANER_Y) - $region_height / 2 }]
 set region [odb::dbRegion_create $block claim_table]
 $region setRegionType INCLUSIVE
@@ -89,8 +100,8 @@ set group [odb::dbGroup_create $region claim_table]
 foreach inst $table {
   $group addInst $inst
 }
-puts [format "Claim table: %d flops, %.0f um2, region %.1f x %.1f um" [llength $table] $table_area \
-  [expr { $region_right - $region_left }] $region_height]
+puts [format "Claim table: %d cells, %.0f um2 with scan flops, region %.1f x %.1f um" \
+  [llength $table] $table_area [expr { $region_right - $region_left }] $region_height]
 
 # Pins
 # Inputs come from the trunk on the south (outer) edge, in the order of the

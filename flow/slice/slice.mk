@@ -1,10 +1,14 @@
-# tmc_slice from RTL through detailed placement
+# tmc_slice from RTL to GDS, and its views for the top
 
 SLICE := tmc_slice
 SLICE_BUILD := $(BUILD)/$(SLICE)
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
 SLICE_FLOW := flow/slice
-CLEAN_DIRS += $(SLICE_BUILD)
+CLEAN_DIRS += $(SLICE_BUILD) $(BUILD)/$(SLICE)_ci
+
+# SLICE_CI = 1 is the quick variant that CI runs through global placement:
+# global placement without timing and no repair.
+SLICE_CI ?= 0
 
 SLICE_RTL := rtl/common/tmc_pkg.sv \
   $(filter-out rtl/common/tmc_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -24,13 +28,14 @@ SLICE_ORFS_RESULTS := $(SLICE_ORFS)/results/asap7/$(SLICE)/base
 # Floorplan (um). The core is sized from the first synthesis for 53%
 # utilization after placement: 13,600 scan flops (4,960 um2), 3,760 um2 of
 # other cells and 2,110 um2 of SRAM, over 0.53, give 20,400 um2. Taps, port
-# buffers and repair add about as much as timing repair takes back.
-SLICE_CORE_WIDTH := 142.56
-SLICE_CORE_HEIGHT := 142.56
-SLICE_CORE_MARGIN := 1.08
+# buffers and repair add about as much as timing repair takes back. The
+# margin of two rows leaves the die at 144.72 um.
+SLICE_CORE_WIDTH := 143.64
+SLICE_CORE_HEIGHT := 143.64
+SLICE_CORE_MARGIN := 0.54
 SLICE_TRACK_BUFFER_Y := 16.2
-SLICE_CLEANER_Y := 88
-SLICE_CLEANER_DENSITY := 0.45
+SLICE_CLEANER_Y := 104
+SLICE_CLEANER_DENSITY := 0.60
 SLICE_PIN_PITCH := 0.192
 SLICE_MACRO_HALO := 2
 SLICE_FLOORPLAN_SETTINGS := $(foreach v,CORE_WIDTH CORE_HEIGHT CORE_MARGIN TRACK_BUFFER_Y \
@@ -40,37 +45,71 @@ SLICE_FLOORPLAN_SETTINGS := $(foreach v,CORE_WIDTH CORE_HEIGHT CORE_MARGIN TRACK
 SLICE_PNR_VT := RVT LVT SLVT
 SLICE_PLACE_DENSITY := 0.62
 SLICE_SCAN_CHAINS := 4
-SLICE_PLACE_SETTINGS := DENSITY=$(SLICE_PLACE_DENSITY)
+SLICE_PLACE_SETTINGS := DENSITY=$(SLICE_PLACE_DENSITY) CI=$(SLICE_CI)
 SLICE_SCAN_SETTINGS := CHAINS=$(SLICE_SCAN_CHAINS)
+
+# Clock tree and repair. The hold margin covers the 4 to 6 ps by which hold
+# inside the slice reads worse in flat timing, and extraction after routing.
+SLICE_CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+SLICE_CLOCK_ROOT := BUFx12f_ASAP7_75t_SL
+SLICE_CLOCK_GATE := ICGx4_ASAP7_75t_SL
+SLICE_GATE_SINKS := 30
+SLICE_GATE_SPAN := 50
+SLICE_HOLD_MARGIN := 15
+SLICE_CTS_SETTINGS := CLOCK_ROOT=$(SLICE_CLOCK_ROOT) CLOCK_GATE=$(SLICE_CLOCK_GATE) \
+  GATE_SINKS=$(SLICE_GATE_SINKS) GATE_SPAN=$(SLICE_GATE_SPAN)
+SLICE_REPAIR_SETTINGS := HOLD_MARGIN=$(SLICE_HOLD_MARGIN)
+
+# Routing on M2 to M6 (M1 holds the cell pins and rails)
+SLICE_SIGNAL_LAYERS := M2-M6
+SLICE_CLOCK_LAYERS := M4-M6
+SLICE_LAYER_ADJUSTMENT := 0.25
+SLICE_ROUTE_SETTINGS := SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
+  LAYER_ADJUSTMENT=$(SLICE_LAYER_ADJUSTMENT)
+
+# Liberty of every corner. The fakeregfile has a typical view only, which
+# serves each corner with the SDC's derates.
+slice_libs = $(call corner_libs,$(SLICE_PNR_VT),$(1)) $(SRAM_LIB)
 
 # Environment of our own stages
 SLICE_ENV := DESIGN=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=flow/common \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(call cell_lefs,$(SLICE_PNR_VT))" MACRO_LEFS=$(SRAM_LEF) \
-  CORNERS=slow SLOW_LIBS="$(call corner_libs,$(SLICE_PNR_VT),SS) $(SRAM_LIB)" \
+  SLOW_LIBS="$(call slice_libs,SS)" FAST_LIBS="$(call slice_libs,FF)" \
+  TYPICAL_LIBS="$(call slice_libs,TT)" \
   SDC=$(SLICE_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" REPORTS=$(SLICE_BUILD)/reports \
-  $(foreach v,$(SLICE_FLOORPLAN_SETTINGS) $(SLICE_SCAN_SETTINGS) $(SLICE_PLACE_SETTINGS),SLICE_$(v))
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SLICE_CLOCK_BUFFERS="$(SLICE_CLOCK_BUFFERS)" \
+  $(foreach v,$(SLICE_FLOORPLAN_SETTINGS) $(SLICE_SCAN_SETTINGS) $(SLICE_PLACE_SETTINGS) \
+    $(SLICE_CTS_SETTINGS) $(SLICE_REPAIR_SETTINGS) $(SLICE_ROUTE_SETTINGS),SLICE_$(v))
 SLICE_COMMON_TCL := flow/common/util.tcl
+SLICE_REPORTS_TCL := $(SLICE_COMMON_TCL) flow/common/reports.tcl
 SLICE_PNR_SETTINGS := VT=$(SLICE_PNR_VT) THREADS=$(THREADS)
 
-# Runs one of our own stages on the database or netlist given, writing the target
+# Runs one of our own stages on the database or netlist given, writing the
+# target, with the corners given (placement times the slow corner alone) and
+# any further environment
 define slice_stage
 	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
-	$(SLICE_ENV) INPUT=$(1) OUTPUT=$@ \
+	$(SLICE_ENV) $(4) CORNERS="$(or $(3),slow)" INPUT=$(1) OUTPUT=$@ \
 	  $(OPENROAD) -log $(SLICE_BUILD)/logs/$(notdir $(basename $@)).log $(2)
 endef
 
-.PHONY: slice slice-synth slice-floorplan slice-pdn slice-scan slice-place \
-  slice-check slice-check-bad slice-early slice-image
-ALL_TARGETS += slice slice-check slice-image
-CI_TARGETS += slice slice-check slice-check-bad slice-early
+.PHONY: slice slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts \
+  slice-route slice-final slice-gds slice-views slice-check slice-check-bad slice-early \
+  slice-image slice-signoff slice-ci-place slice-ci-check slice-ci-early
+ALL_TARGETS += slice slice-views slice-check slice-image
+CI_TARGETS += slice-ci-place slice-ci-check slice-check-bad slice-ci-early
 SIGNOFF_CONFIGS += signoff/tmc_slice.toml
 
-slice: $(SLICE_BUILD)/3_place.odb
+slice: $(SLICE_BUILD)/6_final.gds
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-pdn: $(SLICE_BUILD)/2_pdn.odb
 slice-scan: $(SLICE_BUILD)/3_scan.odb
 slice-place: $(SLICE_BUILD)/3_place.odb
+slice-cts: $(SLICE_BUILD)/4_repair.odb
+slice-route: $(SLICE_BUILD)/5_route.odb
+slice-final: $(SLICE_BUILD)/6_final.odb
+slice-gds: $(SLICE_BUILD)/6_final.gds
 
 # Synthesis (ORFS)
 $(SLICE_STAMPS)/synth.hash: $(SLICE_RTL) $(SLICE_SDC) FORCE
@@ -123,11 +162,87 @@ $(SLICE_BUILD)/3_global_place.odb: $(SLICE_STAMPS)/global_place.hash
 
 # Detailed placement, checks and placed timing
 $(SLICE_STAMPS)/place.hash: $(SLICE_BUILD)/3_global_place.odb FORCE
-	@$(HASH) $@ "$(SLICE_PNR_SETTINGS)" $(SLICE_BUILD)/3_global_place.odb $(SLICE_SDC) \
-	  $(SLICE_FLOW)/detail_place.tcl $(SLICE_COMMON_TCL)
+	@$(HASH) $@ "$(SLICE_PLACE_SETTINGS) $(SLICE_PNR_SETTINGS)" $(SLICE_BUILD)/3_global_place.odb \
+	  $(SLICE_SDC) $(SLICE_FLOW)/detail_place.tcl $(SLICE_COMMON_TCL)
 
 $(SLICE_BUILD)/3_place.odb: $(SLICE_STAMPS)/place.hash
 	$(call slice_stage,$(SLICE_BUILD)/3_global_place.odb,$(SLICE_FLOW)/detail_place.tcl)
+
+# Clock tree
+$(SLICE_STAMPS)/cts.hash: $(SLICE_BUILD)/3_place.odb FORCE
+	@$(HASH) $@ "$(SLICE_CTS_SETTINGS) $(SLICE_CLOCK_BUFFERS) $(SLICE_PNR_SETTINGS)" $(SLICE_BUILD)/3_place.odb $(SLICE_SDC) \
+	  $(SLICE_FLOW)/cts.tcl flow/common/clock_tree.tcl $(SLICE_REPORTS_TCL)
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_STAMPS)/cts.hash
+	$(call slice_stage,$(SLICE_BUILD)/3_place.odb,$(SLICE_FLOW)/cts.tcl,slow fast)
+
+# Setup and hold repair on the built tree at both corners
+$(SLICE_STAMPS)/repair.hash: $(SLICE_BUILD)/4_cts.odb FORCE
+	@$(HASH) $@ "$(SLICE_REPAIR_SETTINGS) $(SLICE_PNR_SETTINGS)" $(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) \
+	  $(SLICE_FLOW)/repair.tcl $(SLICE_REPORTS_TCL)
+
+$(SLICE_BUILD)/4_repair.odb: $(SLICE_STAMPS)/repair.hash
+	$(call slice_stage,$(SLICE_BUILD)/4_cts.odb,$(SLICE_FLOW)/repair.tcl,slow fast)
+
+# Global route
+$(SLICE_STAMPS)/global_route.hash: $(SLICE_BUILD)/4_repair.odb FORCE
+	@$(HASH) $@ "$(SLICE_ROUTE_SETTINGS) $(SLICE_REPAIR_SETTINGS) $(SLICE_PNR_SETTINGS)" \
+	  $(SLICE_BUILD)/4_repair.odb $(SLICE_SDC) $(SLICE_FLOW)/global_route.tcl $(SLICE_REPORTS_TCL)
+
+$(SLICE_BUILD)/5_global_route.odb: $(SLICE_STAMPS)/global_route.hash
+	$(call slice_stage,$(SLICE_BUILD)/4_repair.odb,$(SLICE_FLOW)/global_route.tcl,slow fast)
+
+# Detailed route
+$(SLICE_STAMPS)/route.hash: $(SLICE_BUILD)/5_global_route.odb FORCE
+	@$(HASH) $@ "$(SLICE_ROUTE_SETTINGS) $(SLICE_PNR_SETTINGS)" $(SLICE_BUILD)/5_global_route.odb \
+	  $(SLICE_SDC) $(SLICE_FLOW)/route.tcl $(SLICE_REPORTS_TCL)
+
+$(SLICE_BUILD)/5_route.odb: $(SLICE_STAMPS)/route.hash
+	$(call slice_stage,$(SLICE_BUILD)/5_global_route.odb,$(SLICE_FLOW)/route.tcl,slow fast)
+
+# Fill, final database, netlist, parasitics and timing
+SLICE_FINAL := $(addprefix $(SLICE_BUILD)/6_final,.def .v _SS.spef _FF.spef)
+
+$(SLICE_STAMPS)/final.hash: $(SLICE_BUILD)/5_route.odb FORCE
+	@$(HASH) $@ "$(SLICE_PNR_SETTINGS)" $(SLICE_BUILD)/5_route.odb $(SLICE_SDC) \
+	  $(SLICE_FLOW)/final.tcl $(SLICE_REPORTS_TCL)
+
+$(SLICE_BUILD)/6_final.odb: $(SLICE_STAMPS)/final.hash
+	$(call slice_stage,$(SLICE_BUILD)/5_route.odb,$(SLICE_FLOW)/final.tcl,slow fast)
+
+$(SLICE_FINAL): $(SLICE_BUILD)/6_final.odb
+
+# GDS, streamed by KLayout with the platform's layer map. The technology file
+# names its LEFs relative to the DEF's folder, so it is written there.
+SLICE_GDS_CELLS := $(foreach vt,$(SLICE_PNR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(SLICE_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(call cell_lefs,$(SLICE_PNR_VT)) $(SRAM_LEF) \
+	  --reference-dir $(SLICE_BUILD)
+
+# The fakeregfile has no layout, so its cell stays empty in the GDS.
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=$(SLICE) \
+	  -rd in_def=$< -rd in_files="$(SLICE_GDS_CELLS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE_BUILD)/logs/6_gds.log
+
+# Views for the top: abstract, and Liberty of each corner in a session of its own
+# ASAP7 has one set of extraction rules, so the typical view reads the slow
+# corner's parasitics.
+SLICE_VIEWS := $(SLICE_BUILD)/$(SLICE).lef $(foreach c,SS TT FF,$(SLICE_BUILD)/$(SLICE)_$(c).lib)
+slice_view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+slice_view_spef = $(SLICE_BUILD)/6_final_$(if $(filter FF,$(1)),FF,SS).spef
+slice-views: $(SLICE_VIEWS)
+
+$(SLICE_BUILD)/$(SLICE).lef: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/1_synth.v $(SLICE_FLOW)/abstract.tcl \
+  $(SLICE_COMMON_TCL)
+	$(call slice_stage,$<,$(SLICE_FLOW)/abstract.tcl,slow,SLICE_NETLIST=$(SLICE_BUILD)/1_synth.v)
+
+$(SLICE_BUILD)/$(SLICE)_%.lib: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final_SS.spef \
+  $(SLICE_BUILD)/6_final_FF.spef $(SLICE_SDC) $(SLICE_FLOW)/timing_model.tcl $(SLICE_REPORTS_TCL)
+	$(call slice_stage,$<,$(SLICE_FLOW)/timing_model.tcl,$(call slice_view_corner,$*),SLICE_SPEF=$(call slice_view_spef,$*))
 
 # Floorplan and scan targets on the placed slice
 slice-check: $(SLICE_BUILD)/3_place.odb
@@ -149,8 +264,29 @@ slice-check-bad:
 slice-early: $(SLICE_BUILD)/3_place.odb
 	signoff run signoff/tmc_slice.toml --early $<
 
-slice-image: $(SLICE_BUILD)/tmc_slice_placed.png
+slice-signoff: $(SLICE_BUILD)/6_final.gds
+	signoff run signoff/tmc_slice.toml --out $(BUILD)/signoff/$(SLICE)
 
-$(SLICE_BUILD)/tmc_slice_placed.png: $(SLICE_BUILD)/3_place.odb $(SLICE_FLOW)/image.tcl
-	$(SLICE_ENV) INPUT=$< OUTPUT=$@ QT_QPA_PLATFORM=offscreen \
+# CI variant in its own folder, through global placement and legalization
+SLICE_CI_BUILD := $(BUILD)/$(SLICE)_ci
+
+slice-ci-place:
+	$(MAKE) --no-print-directory SLICE_BUILD=$(SLICE_CI_BUILD) SLICE_CI=1 \
+	  $(SLICE_CI_BUILD)/3_place.odb
+
+slice-ci-check: slice-ci-place
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --limits signoff/tmc_slice.limits.toml \
+	  --chains $(SLICE_SCAN_CHAINS) --halo $(SLICE_MACRO_HALO) $(SLICE_CI_BUILD)/3_place.odb \
+	  | tee $(SLICE_CI_BUILD)/reports/check_floorplan.txt
+
+slice-ci-early: slice-ci-place
+	signoff run signoff/tmc_slice.toml --early $(SLICE_CI_BUILD)/3_place.odb
+
+# Picture of the routed slice
+slice-image: $(SLICE_BUILD)/$(SLICE)_routed.png
+
+# The picture is cut to 32 colours, which keeps it under 300 kB.
+$(SLICE_BUILD)/$(SLICE)_routed.png: $(SLICE_BUILD)/6_final.odb $(SLICE_FLOW)/image.tcl
+	$(SLICE_ENV) INPUT=$< OUTPUT=$(SLICE_BUILD)/image_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_splash -no_init -threads $(THREADS) $(SLICE_FLOW)/image.tcl
+	convert $(SLICE_BUILD)/image_full.png -colors 32 $@
