@@ -96,3 +96,14 @@ placement parasitics. Area is standard-cell area without macros.
      - not run
      - 6,383
      - ``top-r3-r5-placement.rst`` (r5 is the same netlist)
+   * - slice-r2
+     - a2dc5db
+     - tmc_slice
+     - clock tree and repair; global routing stopped
+     - -0.7
+     - -1.3
+     - +35.0 (SS), +14.6 (FF)
+     - not converged after 30 minutes of global routing
+     - not run
+     - 9,686
+     - ``slice-r2-clock-tree.rst``

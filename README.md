@@ -32,13 +32,16 @@ records.
 | SLVT share | at most 28% of cells | slice 0.1%, top 0% | slice-r1, top-r6 | closed for placement |
 | Scan shift through every chain | every chain shifts | 4 slice chains of 3,428 flops, 36 top chains, 0 misses | b2c9605, `make scan-shift-sim` on the placed databases | closed for placement |
 | Four-state reset simulation | no control output unknown | slice RTL and top netlist pass | 872bcf8, `make reset-sim` | closed |
-| Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | not measured on a built tree | | open |
+| Slice after its clock tree and repair, SS and FF | setup and hold met | setup -0.7 ps at SS; hold +35.0 ps at SS and +14.6 ps at FF | a2dc5db, slice-r2 | open |
+| Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | inside the slice only: 178 to 260 ps, 81 ps of skew at SS (budget 250 ps, 40 ps) | a2dc5db, slice-r2 | open |
+| Routing, slice and top | no overflow, clean | slice global routing stopped unconverged after 30 minutes | a2dc5db, slice-r2 | open |
 | Flat timing across both levels, both modes | met | not run on routed views | | open |
 | Static IR drop per rail, both levels added | at most 2% | not analysed | | open |
 | DRC, LVS with the PLL abstract | clean | not run | | open |
 | Full sign-off run of each level | SIGNOFF PASS | not run | | open |
 
-The RTL is frozen at commit 872bcf8. A later RTL change needs a reason from a
+Every open item of the full sign-off runs stands in `signoff/pending` with its
+figure. The RTL is frozen at commit 872bcf8. A later RTL change needs a reason from a
 report, a review or a failing test, given in its commit message.
 
 ## Layout of the repository
