@@ -8,7 +8,10 @@ open_stage
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_false_path -setup -from [get_ports {test_mode scan_en}]
 
-detailed_placement
+# Global placement without timing (the CI variant) can leave a cell inside
+# the claim-table region that belongs outside it, farther away than the
+# default search reaches.
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 
