@@ -45,8 +45,8 @@ package tmc_pkg;
   localparam logic [1:0] KIND_TRAILER = 2'b10;
 
   // merge chain entry: track ID to pt bin, station mask and fields
-  localparam int ENTRY_W = 101;
-  localparam int ENTRY_ID_LSB = 93;
+  localparam int ENTRY_W = 95;
+  localparam int ENTRY_ID_LSB = 87;
   localparam int COUNT_W = 8;
 
 endpackage

@@ -139,7 +139,8 @@ module tmc_east
     if (filter_end) begin
       word = {KIND_TRAILER, event_number, candidate_count, 45'b0, duplicate_count, ingress_counts[31:16], filter_entry[15:8], filter_entry[7:0], ingress_counts[15:0]};
     end else begin
-      word = {KIND_CANDIDATE, filter_entry[ENTRY_W-1:68], 25'b0, filter_entry[67:0]};
+      word = {KIND_CANDIDATE, filter_entry[ENTRY_W-1:62], 25'b0, filter_entry[61:50], 2'b0, filter_entry[49:36],
+              2'b0, filter_entry[35:22], 2'b0, filter_entry[21:0]};
     end
   end
 

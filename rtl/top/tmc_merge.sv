@@ -66,8 +66,10 @@ module tmc_merge
   end
 
   // slice answers
-  // The candidate keeps its defined fields only, the constant ones are put
-  // back at the east end.
+  // The candidate keeps its defined fields only. The constant ones, the two
+  // zero bits of each station field among them, are put back at the east end:
+  // the slice drives them from tie cells, so a flop here would have no timed
+  // path into it.
   tmc_flop_fifo #(
     .WIDTH   (ENTRY_W + 1),
     .DEPTH   (SLICE_DEPTH),
@@ -78,7 +80,7 @@ module tmc_merge
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .push      (res_valid),
-    .push_data ({res_end, res_data[125:93], res_data[67:0]}),
+    .push_data ({res_end, res_data[125:93], res_data[67:56], res_data[53:40], res_data[37:24], res_data[21:0]}),
     .pop       (slice_take),
     .head      ({slice_end, slice_entry}),
     .empty     (slice_empty),
