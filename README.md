@@ -41,8 +41,11 @@ records.
 | Full sign-off run of each level | SIGNOFF PASS | not run | | open |
 
 Every open item of the full sign-off runs stands in `signoff/pending` with its
-figure. The RTL is frozen at commit 872bcf8. A later RTL change needs a reason from a
-report, a review or a failing test, given in its commit message.
+figure. The RTL was frozen at commit 872bcf8. A later RTL change needs a
+reason from a report, a review or a failing test, given in its commit
+message. One such change followed: 8ae75cb drops the slice's constant zero
+bits from the merge chain, because the top's flow found 240 unconstrained
+endpoints once it read the slice's own Liberty view.
 
 ## Layout of the repository
 
