@@ -107,3 +107,14 @@ placement parasitics. Area is standard-cell area without macros.
      - not run
      - 9,686
      - ``slice-r2-clock-tree.rst``
+   * - top-r7
+     - 8ae75cb
+     - tmc
+     - global placement; repair stopped
+     - -2265 (start of repair)
+     - -504,336
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+     - ``top-r7-slice-views.rst``
