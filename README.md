@@ -17,7 +17,7 @@ records.
 
 | Target | Required | Measured | Commit, run | Status |
 | --- | --- | --- | --- | --- |
-| Function, 12 bench runs on the RTL | all pass | all pass at both levels | 872bcf8, `signoff run --only lock,design,bench` | closed |
+| Function, 12 bench runs on the RTL | all pass | all pass at both levels | 8ae75cb, `signoff run --only lock,design,bench` in CI | closed |
 | Mutants (all modules, control logic) | 26 of 30, 14 of 20 | top 28/30 and 14/20; slice 26/30 and 20/20 | 8a0e9e3, `signoff run --only mutants,coverage` | closed, at the bar |
 | Coverage, lines and branches | 90% | top 100% and 99.5%; slice 100% and 99.1% | 8a0e9e3, same run | closed |
 | Event interval | at most 450 cycles | 450 (mean in steady state; single trailer intervals 448 and 452) | 872bcf8, bench `workload` | closed |
@@ -27,7 +27,7 @@ records.
 | Slice size | estimated 27,000 cells | 54,627 cells, 13,710 flops at synthesis (estimate corrected) | 7d50cc3, slice-r1 | corrected |
 | Top size, own logic | estimated 15,000 cells | 33,770 cells, 9,304 flops at synthesis (estimate corrected) | 872bcf8, top-r6 | corrected |
 | Slice setup at SS, placed | WNS no worse than -50 ps | +0.6 ps (ideal clocks) | 7d50cc3, slice-r1 | closed for placement |
-| Top setup at SS, placed | WNS no worse than -50 ps | +3.4 ps (ideal clocks, slice as a placeholder abstract) | 872bcf8, top-r6 | closed for placement |
+| Top setup at SS, placed | WNS no worse than -50 ps | +3.4 ps with a placeholder slice view (top-r6); with the slice's own early views, repair started at -2265 ps in one stretched merge stage and was stopped (top-r7) | 872bcf8, top-r6; 8ae75cb, top-r7 | open: the next change is in `runs/top-r7-slice-views.rst` |
 | Slice utilization | 53% | 53.2% | 7d50cc3, slice-r1 | closed |
 | SLVT share | at most 28% of cells | slice 0.1%, top 0% | slice-r1, top-r6 | closed for placement |
 | Scan shift through every chain | every chain shifts | 4 slice chains of 3,428 flops, 36 top chains, 0 misses | b2c9605, `make scan-shift-sim` on the placed databases | closed for placement |
