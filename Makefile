@@ -43,7 +43,7 @@ include flow/slice/slice.mk
 all: $(ALL_TARGETS)
 
 # CI runs every step, even after a failure, and ends on the count of steps.
-# The two function sign-offs run beside the flow steps, four cores each.
+# The two function sign-offs run beside the flow steps, six cores each.
 CI_SIGNOFF := lock,design,bench,mutants,coverage
 CI_STEPS := $(CI_TARGETS) ci-top-early
 
@@ -51,7 +51,7 @@ ci:
 	@mkdir -p $(BUILD)/ci
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  ( signoff run $$config --only $(CI_SIGNOFF) -j 4 --out $(BUILD)/ci/$$name \
+	  ( signoff run $$config --only $(CI_SIGNOFF) -j 6 --out $(BUILD)/ci/$$name \
 	    > $(BUILD)/ci/$$name.log 2>&1; echo $$? > $(BUILD)/ci/$$name.rc ) & \
 	done; \
 	passed=0; failed=0; \

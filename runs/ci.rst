@@ -1,0 +1,33 @@
+CI run on a fresh clone
+=======================
+
+``bash .ci/run`` on a fresh clone of commit ``dc1d98f`` with an empty
+``build/`` and an empty ``HOME``, beside a copy of the shared folder, while
+other runs loaded the machine. It ended::
+
+    9 passed, 0 failed
+    rc=0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/tmc_slice.toml --only lock,design,bench,mutants,coverage``
+     - PARTIAL, 5 passed; mutants 390 s, coverage 72 s
+   * - ``signoff run signoff/tmc.toml --only lock,design,bench,mutants,coverage``
+     - PARTIAL, 5 passed; mutants 1680 s, coverage 64 s
+   * - ``slice-ci-place``, ``slice-ci-check`` (the slice through placement without timing, held to the floorplan and scan targets)
+     - 36 of 36 items passed
+   * - ``slice-check-bad``, ``top-check-bad``, ``checks-bad``
+     - each check rejected its bad input
+   * - ``slice-ci-early``, ``ci-top-early`` (constraints on the placed slice and on the top's netlist)
+     - PARTIAL; lock, placement, sdc, constrained and exceptions passed
+
+The whole run took 31 minutes, most of it the top's mutants on four cores
+under load, against the aim of 20. The two sign-off runs now take six cores
+each.
+
+The first try of this run failed ``slice-ci-place``: global placement without
+timing left two cells inside the claim-table region beyond the default search
+of the legalizer (DPL-0036), fixed in ``ca6fd40``.
