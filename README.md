@@ -20,9 +20,9 @@ records.
 | Function, 12 bench runs on the RTL | all pass | all pass at both levels | 8ae75cb, `signoff run --only lock,design,bench` in CI | closed |
 | Mutants (all modules, control logic) | 26 of 30, 14 of 20 | top 28/30 and 14/20; slice 26/30 and 20/20 | 8a0e9e3, `signoff run --only mutants,coverage` | closed, at the bar |
 | Coverage, lines and branches | 90% | top 100% and 99.5%; slice 100% and 99.1% | 8a0e9e3, same run | closed |
-| Event interval | at most 450 cycles | 450 (mean in steady state; single trailer intervals 448 and 452) | 872bcf8, bench `workload` | closed |
-| Output latency, last input beat to trailer | at most 600 cycles | 472 | 872bcf8, bench `workload` | closed |
-| Input latency, west port to bank of the farthest slice | at most 6 cycles | 5 | 872bcf8, every bench run | closed |
+| Event interval | at most 450 cycles | 450 (mean in steady state; single trailer intervals 448 and 452) | 8ae75cb, bench `workload` in the CI run (`runs/ci.rst`) | closed |
+| Output latency, last input beat to trailer | at most 600 cycles | 472 | 8ae75cb, bench `workload` in the CI run (`runs/ci.rst`) | closed |
+| Input latency, west port to bank of the farthest slice | at most 6 cycles | 5 | 8ae75cb, every bench run in the CI run | closed |
 | `LANES` | 2 to 4, nearest 27,000 cells | 3 (2 misses the output bound at 608 cycles) | 00a543f, `runs/sizing-lanes.rst` | closed |
 | Slice size | estimated 27,000 cells | 54,627 cells, 13,710 flops at synthesis (estimate corrected) | 7d50cc3, slice-r1 | corrected |
 | Top size, own logic | estimated 15,000 cells | 33,770 cells, 9,304 flops at synthesis (estimate corrected) | 872bcf8, top-r6 | corrected |
@@ -46,6 +46,13 @@ reason from a report, a review or a failing test, given in its commit
 message. One such change followed: 8ae75cb drops the slice's constant zero
 bits from the merge chain, because the top's flow found 240 unconstrained
 endpoints once it read the slice's own Liberty view.
+
+Other points that stay open: the locked `cells` figures (54,000 for the
+slice, 30,000 for the top) are twice the requirements' estimates, so the size
+check is looser than the requirements state, though nothing fails under it.
+The PLL's Liberty states its 4 mW and the locked limits add 4 mW more, so a
+power run may count it twice. In test mode the clock gates follow
+`test_mode`, as planned, so gated registers reload in every capture cycle.
 
 ## Layout of the repository
 
@@ -71,6 +78,7 @@ off.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls: the sign-off command's
-lock, design and bench checks at both levels, the slice flow through global
-placement with its floorplan and scan check, and the early sign-off run of each
-level. `make` rebuilds every result from the committed files into `build/`.
+lock, design, bench, mutant and coverage checks at both levels, the slice flow
+through placement (without timing) with its floorplan and scan check, the bad
+inputs of our own checks, and the early sign-off run of each level. It ends
+on a line `N passed, M failed`. `make` rebuilds every result from the committed files into `build/`.
