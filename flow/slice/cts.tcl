@@ -2,6 +2,7 @@
 source $::env(FLOW_COMMON)/util.tcl
 source $::env(FLOW_COMMON)/reports.tcl
 source $::env(FLOW_COMMON)/clock_tree.tcl
+source $::env(FLOW_COMMON)/placement.tcl
 open_stage
 
 # The platform estimates clock wires at M2's resistance, but the tree runs on M5.
@@ -34,6 +35,7 @@ place_at_port $root clk
 lift_clock_gates
 hang_on_register_tree $srams $sram_pins clk
 
+join_region_groups
 detailed_placement
 check_placement -verbose
 write_stage

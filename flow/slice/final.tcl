@@ -1,6 +1,7 @@
 # tmc_slice fill, final database, netlist, parasitics and timing
 source $::env(FLOW_COMMON)/util.tcl
 source $::env(FLOW_COMMON)/reports.tcl
+source $::env(FLOW_COMMON)/netlist.tcl
 set ::clock_tree_built 1
 open_stage
 
@@ -14,6 +15,8 @@ check_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+
+restore_port_net_names
 
 # Database, DEF and netlist come before extraction, which drops the router's
 # patches.

@@ -5,9 +5,7 @@ set ::clock_tree_built 1
 open_stage
 
 set_routing_layers -signal $::env(SLICE_SIGNAL_LAYERS) -clock $::env(SLICE_CLOCK_LAYERS)
-lassign [split $::env(SLICE_SIGNAL_LAYERS) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $::env(REPORTS)/5_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS)/5_route_drc.rpt -verbose 1
 
 check_antennas -report_file $::env(REPORTS)/5_route_antennas.txt
 report_route_violations $::env(REPORTS)/5_route_drc.rpt

@@ -171,7 +171,8 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_STAMPS)/place.hash
 # Clock tree
 $(SLICE_STAMPS)/cts.hash: $(SLICE_BUILD)/3_place.odb FORCE
 	@$(HASH) $@ "$(SLICE_CTS_SETTINGS) $(SLICE_CLOCK_BUFFERS) $(SLICE_PNR_SETTINGS)" $(SLICE_BUILD)/3_place.odb $(SLICE_SDC) \
-	  $(SLICE_FLOW)/cts.tcl flow/common/clock_tree.tcl $(SLICE_REPORTS_TCL)
+	  $(SLICE_FLOW)/cts.tcl flow/common/clock_tree.tcl flow/common/placement.tcl \
+	  $(SLICE_REPORTS_TCL)
 
 $(SLICE_BUILD)/4_cts.odb: $(SLICE_STAMPS)/cts.hash
 	$(call slice_stage,$(SLICE_BUILD)/3_place.odb,$(SLICE_FLOW)/cts.tcl,slow fast)
@@ -179,14 +180,14 @@ $(SLICE_BUILD)/4_cts.odb: $(SLICE_STAMPS)/cts.hash
 # Setup and hold repair on the built tree at both corners
 $(SLICE_STAMPS)/repair.hash: $(SLICE_BUILD)/4_cts.odb FORCE
 	@$(HASH) $@ "$(SLICE_REPAIR_SETTINGS) $(SLICE_PNR_SETTINGS)" $(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) \
-	  $(SLICE_FLOW)/repair.tcl $(SLICE_REPORTS_TCL)
+	  $(SLICE_FLOW)/repair.tcl flow/common/placement.tcl $(SLICE_REPORTS_TCL)
 
 $(SLICE_BUILD)/4_repair.odb: $(SLICE_STAMPS)/repair.hash
 	$(call slice_stage,$(SLICE_BUILD)/4_cts.odb,$(SLICE_FLOW)/repair.tcl,slow fast)
 
 # Global route
 $(SLICE_STAMPS)/global_route.hash: $(SLICE_BUILD)/4_repair.odb FORCE
-	@$(HASH) $@ "$(SLICE_ROUTE_SETTINGS) $(SLICE_REPAIR_SETTINGS) $(SLICE_PNR_SETTINGS)" \
+	@$(HASH) $@ "$(SLICE_ROUTE_SETTINGS) $(SLICE_PNR_SETTINGS)" \
 	  $(SLICE_BUILD)/4_repair.odb $(SLICE_SDC) $(SLICE_FLOW)/global_route.tcl $(SLICE_REPORTS_TCL)
 
 $(SLICE_BUILD)/5_global_route.odb: $(SLICE_STAMPS)/global_route.hash
@@ -205,7 +206,7 @@ SLICE_FINAL := $(addprefix $(SLICE_BUILD)/6_final,.def .v _SS.spef _FF.spef)
 
 $(SLICE_STAMPS)/final.hash: $(SLICE_BUILD)/5_route.odb FORCE
 	@$(HASH) $@ "$(SLICE_PNR_SETTINGS)" $(SLICE_BUILD)/5_route.odb $(SLICE_SDC) \
-	  $(SLICE_FLOW)/final.tcl $(SLICE_REPORTS_TCL)
+	  $(SLICE_FLOW)/final.tcl flow/common/netlist.tcl $(SLICE_REPORTS_TCL)
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_STAMPS)/final.hash
 	$(call slice_stage,$(SLICE_BUILD)/5_route.odb,$(SLICE_FLOW)/final.tcl,slow fast)
