@@ -36,6 +36,7 @@ CLEAN_DIRS :=
 include flow/slice/slice.mk
 -include flow/top/top.mk
 -include scripts/checks.mk
+-include scripts/signoff.mk
 
 .PHONY: all ci ci-top-early signoff-quick clean FORCE
 .DEFAULT_GOAL := all

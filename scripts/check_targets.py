@@ -6,6 +6,7 @@ A level may also be given as a .def, read with the LEF files of --lef.
 """
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -19,7 +20,9 @@ SLICE_TOP_LAYER = "M6"
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 IR_DROP_PCT = 2.0
+RAILS = ("VDD", "VSS", "VDDA")
 SLICE = "tmc_slice"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 misses = 0
 
@@ -153,46 +156,68 @@ def check_vdda(block):
            + (f", first on {touching[0][0][0]}" if touching else ""))
 
 
-def ir_drops(reports, name):
-    """Drop per rail in % of the supply, from a level's sign-off report."""
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for chunk in iter(lambda: file.read(1 << 24), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def ir_drops(reports, name, database):
+    """Drop per rail in % of the supply from the ir check of a level's sign-off run, or the reason for none."""
     path = os.path.join(reports, name, "report.json")
     if not os.path.exists(path):
         return None, f"{path} is missing"
     with open(path) as file:
         result = json.load(file)
+    check = result.get("checks", {}).get("ir")
+    if check is None:
+        return None, f"{path} has no ir check"
+
+    # A report of another database than the one checked here says nothing of it
+    inputs = result.get("inputs", {})
+    key = os.path.relpath(os.path.abspath(database), ROOT) if database else None
+    if key in inputs and os.path.exists(database) and inputs[key] != sha256(database):
+        return None, f"{path} was made on another {key}"
+
     rails = {}
-    for check in result.get("checks", {}).values():
-        for item in check.get("items", []):
-            match = re.match(r"drop/(\S+)", item.get("name", ""))
-            number = re.match(r"\s*([-\d.eE+]+)", item.get("text", ""))
-            if match and number:
-                rails[match.group(1)] = float(number.group(1))
-    worst = result.get("figures", {}).get("ir_drop_pct")
-    if not rails and worst is None:
-        return None, f"{path} has no ir_drop_pct"
-    return rails or {"*": worst}, path
+    for item in check.get("items", []):
+        text = item.get("text", "")
+        if item.get("name") == "run":
+            return None, f"the ir check of {name} did not run: {text}"
+        match = re.fullmatch(r"drop/(\S+)", item.get("name", ""))
+        if not match:
+            continue
+        number = re.match(r"([-\d.eE+]+) %", text)
+        rails[match.group(1)] = float(number.group(1)) if item.get("status") != "error" and number else text
+    return rails, path
 
 
-def check_ir(reports):
-    slice_drops, slice_source = ir_drops(reports, SLICE)
-    top_drops, top_source = ir_drops(reports, "tmc")
+def check_ir(reports, slice_database, top_database):
+    """Slice and top drops add on the shared rails. VDDA is the top's alone."""
+    slice_drops, slice_source = ir_drops(reports, SLICE, slice_database)
+    top_drops, top_source = ir_drops(reports, "tmc", top_database)
     for drops, source in ((slice_drops, slice_source), (top_drops, top_source)):
         if drops is None:
             report(False, "ir_drop", source)
     if slice_drops is None or top_drops is None:
         return
 
-    # A rail that a level does not report per net takes that level's worst
-    rails = sorted((set(slice_drops) | set(top_drops)) - {"*"}) or ["*"]
-    for rail in rails:
-        inner = slice_drops.get(rail, slice_drops.get("*", 0.0) if rail != "VDDA" else 0.0)
-        outer = top_drops.get(rail, top_drops.get("*"))
-        if outer is None:
-            report(False, "ir_drop", f"{rail} has no drop at the top")
+    for rail in RAILS:
+        parts = []
+        for level, drops in (("slice", slice_drops), ("top", top_drops)):
+            drop = drops.get(rail, 0.0 if level == "slice" and rail == "VDDA" else None)
+            if drop is None:
+                drop = f"no drop/{rail} item"
+            parts.append((level, drop))
+        failed = [f"{level}: {drop}" for level, drop in parts if isinstance(drop, str)]
+        if failed:
+            report(False, "ir_drop", f"{rail}: not measured ({'; '.join(failed)})")
             continue
-        total = inner + outer
-        report(total <= IR_DROP_PCT, "ir_drop", f"{rail}: slice {inner:.3g}% + top {outer:.3g}% = "
-               f"{total:.3g}% (at most {IR_DROP_PCT:g}%)")
+        total = sum(drop for _, drop in parts)
+        report(total <= IR_DROP_PCT, "ir_drop", f"{rail}: " + " + ".join(f"{level} {drop:.3g}%" for level, drop in parts)
+               + f" = {total:.3g}% (at most {IR_DROP_PCT:g}%)")
 
 
 def main():
@@ -239,7 +264,7 @@ def main():
         report(copies == 8 and slvt <= SLVT_SHARE * cells, "slvt",
                f"all levels ({copies} slices): {slvt} of {cells} cells ({100 * slvt / max(cells, 1):.1f}%)")
 
-    check_ir(args.reports)
+    check_ir(args.reports, args.slice, args.top)
 
     print(f"{misses} misses")
     sys.exit(1 if misses else 0)

@@ -4,11 +4,14 @@ CHECKS_BUILD := $(BUILD)/checks
 CLEAN_DIRS += $(CHECKS_BUILD)
 CI_TARGETS += checks-bad
 
-# Databases checked; the final ones once the flow writes them
+# Placed databases for the estimated flat timing, final ones for the rest
 CHECK_SLICE_DB ?= $(BUILD)/tmc_slice/3_place.odb
 CHECK_TOP_DB ?= $(BUILD)/tmc/3_place.odb
 CHECK_SLICE_FINAL ?= $(BUILD)/tmc_slice/6_final.odb
 CHECK_TOP_FINAL ?= $(BUILD)/tmc/6_final.odb
+
+# Sign-off runs whose reports give the IR drop of each level
+CHECK_REPORTS ?= $(BUILD)/signoff
 
 .PHONY: checks checks-bad scan-shift-sim scan-shift-sim-bad reset-sim reset-sim-bad \
   flat-timing flat-timing-estimate flat-timing-bad check-targets check-targets-bad
@@ -17,13 +20,16 @@ checks: scan-shift-sim reset-sim flat-timing check-targets
 
 checks-bad: scan-shift-sim-bad reset-sim-bad flat-timing-bad check-targets-bad
 
-# Scan shift simulation. The top runs in Verilator because Icarus needs most
-# of an hour for its chains.
+# Scan shift simulation on the routed netlists. The top runs in Verilator
+# because Icarus needs most of an hour for its chains.
 scan-shift-sim:
 	@mkdir -p $(CHECKS_BUILD)
-	python3 scripts/scan_shift_sim.py slice $(CHECK_SLICE_DB) | tee $(CHECKS_BUILD)/scan_shift_slice.txt
-	python3 scripts/scan_shift_sim.py top $(CHECK_TOP_DB) --slice $(CHECK_SLICE_DB) \
-	  --simulator verilator --jobs $(THREADS) | tee $(CHECKS_BUILD)/scan_shift_top.txt
+	status=0; \
+	python3 scripts/scan_shift_sim.py slice $(CHECK_SLICE_FINAL) --out $(CHECKS_BUILD)/scan \
+	  | tee $(CHECKS_BUILD)/scan_shift_slice.txt || status=1; \
+	python3 scripts/scan_shift_sim.py top $(CHECK_TOP_FINAL) --slice $(CHECK_SLICE_FINAL) --out $(CHECKS_BUILD)/scan \
+	  --simulator verilator --jobs $(THREADS) | tee $(CHECKS_BUILD)/scan_shift_top.txt || status=1; \
+	exit $$status
 
 # A slice netlist with one flop that never shifts and one chain cut short
 scan-shift-sim-bad:
@@ -70,15 +76,16 @@ reset-sim-bad:
 # Flat timing across both levels
 flat-timing:
 	@mkdir -p $(CHECKS_BUILD)
-	tclsh scripts/flat_timing.tcl | tee $(CHECKS_BUILD)/flat_timing.txt
+	tclsh scripts/flat_timing.tcl --out $(CHECKS_BUILD)/flat_timing | tee $(CHECKS_BUILD)/flat_timing.txt
 
 flat-timing-estimate:
 	@mkdir -p $(CHECKS_BUILD)
 	FLAT_TMC_DB=$(CHECK_TOP_DB) FLAT_TMC_SLICE_DB=$(CHECK_SLICE_DB) \
-	  tclsh scripts/flat_timing.tcl --estimate | tee $(CHECKS_BUILD)/flat_timing_estimate.txt
+	  tclsh scripts/flat_timing.tcl --estimate --out $(CHECKS_BUILD)/flat_timing_estimate \
+	  | tee $(CHECKS_BUILD)/flat_timing_estimate.txt
 
 # Two levels in miniature whose clock reaches one register through ten
-# buffers, and whose test clock reaches none
+# buffers, whose test clock reaches none, and whose SPEF leaves most nets out
 FLAT_FAULTS := tests/cases/flat_timing_faults
 flat-timing-bad:
 	@mkdir -p $(CHECKS_BUILD)
@@ -88,19 +95,23 @@ flat-timing-bad:
 	  echo "flat_timing passed a design with a hold violation and skew"; exit 1; fi
 	cat $(CHECKS_BUILD)/flat_timing_bad.txt
 	grep -q '^MISS hold: func ff' $(CHECKS_BUILD)/flat_timing_bad.txt
-	grep -q '^MISS skew' $(CHECKS_BUILD)/flat_timing_bad.txt
+	grep -q '^MISS skew: func ss, 232' $(CHECKS_BUILD)/flat_timing_bad.txt
 	grep -q '^MISS clocks: shift ss' $(CHECKS_BUILD)/flat_timing_bad.txt
-	grep -q '^PASS latency: 0 clock pins' $(CHECKS_BUILD)/flat_timing_bad.txt
+	grep -q '^PASS latency: func ss, 0 clock pins' $(CHECKS_BUILD)/flat_timing_bad.txt
+	grep -q '^PASS latency: func ss, 10 clock pins from u_pll/clk_out' $(CHECKS_BUILD)/flat_timing_bad.txt
+	grep -q '^MISS latency: shift ss, 10 clock pins without a clk_test arrival' $(CHECKS_BUILD)/flat_timing_bad.txt
+	grep -q '^MISS parasitics: func ss, 8 slice instances, 22 driven nets' $(CHECKS_BUILD)/flat_timing_bad.txt
 	! grep -q '^MISS session' $(CHECKS_BUILD)/flat_timing_bad.txt
 
 # Targets the sign-off command does not measure
 check-targets:
 	@mkdir -p $(CHECKS_BUILD)
 	$(OPENROAD_PYTHON) scripts/check_targets.py --slice $(CHECK_SLICE_FINAL) --top $(CHECK_TOP_FINAL) \
-	  | tee $(CHECKS_BUILD)/check_targets.txt
+	  --reports $(CHECK_REPORTS) | tee $(CHECKS_BUILD)/check_targets.txt
 
 # A slice too full, mostly SLVT and routed on M7, a top with VDDA on VDD and a
-# signal on M8, and drops that add up to 2.4% on VDD
+# signal on M8, drops that add up to 2.4% on VDD, and a slice run that could
+# not measure VSS
 check-targets-bad:
 	@mkdir -p $(CHECKS_BUILD)
 	if $(OPENROAD_PYTHON) scripts/check_targets.py --slice tests/cases/targets_faults_slice.def \
@@ -109,6 +120,7 @@ check-targets-bad:
 	  echo "check_targets passed a design with known faults"; exit 1; fi
 	grep -E '^(PASS|MISS)' $(CHECKS_BUILD)/check_targets_bad.txt
 	for item in 'utilization: slice' 'routing_layers: slice' 'routing_layers: top' 'vdda: 1 VDDA shapes' \
-	  'slvt: slice' 'ir_drop: VDD:'; do \
+	  'slvt: slice' 'ir_drop: VDD: slice 0.9% + top 1.5%' 'ir_drop: VSS: not measured'; do \
 	  grep -q "^MISS $$item" $(CHECKS_BUILD)/check_targets_bad.txt \
 	    || { echo "check_targets missed the fault $$item"; exit 1; }; done
+	grep -q '^PASS ir_drop: VDDA: slice 0% + top 0.4%' $(CHECKS_BUILD)/check_targets_bad.txt

@@ -39,7 +39,7 @@ proc corner_libs { corner } {
 }
 
 # Netlists and parasitics of both levels
-# Extracted parasitics differ by corner, and the estimate serves both corners.
+# The final SPEF comes one file per corner, and the estimate serves both corners.
 set levels {tmc build/tmc tmc_slice build/tmc_slice}
 foreach {level folder} $levels {
   if { $estimate } {
@@ -67,7 +67,7 @@ foreach {level folder} $levels {
   } else {
     set netlist($level) $folder/6_final.v
     foreach corner {ss ff} {
-      set spef($level,$corner) $folder/6_final_$corner.spef
+      set spef($level,$corner) $folder/6_final_[string toupper $corner].spef
     }
   }
 
@@ -90,7 +90,10 @@ if { $misses } {
   exit 1
 }
 
-# One corner and one mode per session
+# One corner and one mode per session. The insertion delay counts from the
+# PLL output in function mode and from the test clock port in shift mode,
+# where the PLL is bypassed.
+set clocks {func clk_core shift clk_test}
 foreach mode {func shift} {
   foreach corner {ss ff} {
     set env(LIBS) [corner_libs $corner]
@@ -101,8 +104,8 @@ foreach mode {func shift} {
     set env(SDC) constraints/tmc_$mode.sdc
     set env(MODE) $mode
     set env(CORNER) $corner
+    set env(CLOCK) [dict get $clocks $mode]
     set env(ESTIMATE) $estimate
-    set env(LATENCY) [expr {$mode == "func" && $corner == "ss" && !$estimate}]
     set log $out/${mode}_$corner.log
     if { [catch {exec sta -exit -no_splash scripts/flat_timing_session.tcl >& $log}] } {
       report 0 session "$mode $corner did not finish, see $log"
@@ -110,6 +113,23 @@ foreach mode {func shift} {
     }
     set text [read [set file [open $log]]]
     close $file
+
+    if { ![regexp -line "^slices $mode $corner (\\d+)\$" $text -> slices] } {
+      set slices 0
+    }
+    if { ![regexp -line "^annotation $mode $corner (\\d+) (\\d+) (\\d+) ?(.*)\$" $text \
+            -> unannotated partial unloaded first] } {
+      set unannotated "an unknown number of"
+      set partial "an unknown number of"
+      set unloaded "an unknown number of"
+      set first ""
+    }
+    set detail "$mode $corner, $slices slice instances, $unannotated driven nets without parasitics"
+    if { $first != "" } {
+      append detail " (first $first)"
+    }
+    report [expr {$slices == 8 && $unannotated == 0}] parasitics \
+      "$detail, $partial in part, $unloaded drivers without loads"
 
     if { ![regexp -line "^unclocked registers $mode $corner (\\d+)\$" $text -> unclocked] } {
       set unclocked "an unknown number of"
@@ -123,29 +143,27 @@ foreach mode {func shift} {
       }
       report [expr {$wns >= 0}] $check "$mode $corner WNS $wns ps, TNS $tns ps"
     }
-  }
-}
 
-# Clock tree from the PLL output, function mode at SS
-if { $estimate } {
-  report 0 latency "not measured, the placed databases have no clock tree"
-} else {
-  set log $out/func_ss.log
-  set text [read [set file [open $log]]]
-  close $file
-  if { ![regexp -line {^setup func ss } $text] } {
-    report 0 latency "not measured, the func ss session failed"
-    puts "FLAT TIMING FAIL"
-    exit 1
-  }
-  set unclocked [regexp -all -line {^no arrival at } $text]
-  report [expr {$unclocked == 0}] latency "$unclocked clock pins without a clock_core arrival"
-  if { [regexp -line {^latency (\d+) (\S+) (\S+) (\S+) (\S+)$} $text -> sinks shortest longest first last] } {
-    report [expr {$longest <= 595}] latency "$sinks clock pins, insertion delay $shortest to $longest ps (at most 595), latest $last"
+    # Clock tree
+    if { $estimate } {
+      report 0 latency "$mode $corner not measured, the placed databases have no clock tree"
+      continue
+    }
+    set source $env(CLOCK)
+    regexp -line "^sources $mode $corner (.*)\$" $text -> source
+    set missing [regexp -all -line {^no arrival at } $text]
+    report [expr {$missing == 0}] latency "$mode $corner, $missing clock pins without a $env(CLOCK) arrival"
+    if { ![regexp -line "^latency $mode $corner (\\d+) (\\S+) (\\S+) (\\S+) (\\S+)\$" $text \
+            -> sinks shortest longest first last] } {
+      if { !$missing } {
+        report 0 latency "$mode $corner has no result, see $log"
+      }
+      continue
+    }
+    report [expr {$longest <= 595}] latency \
+      "$mode $corner, $sinks clock pins from $source, $shortest to $longest ps (at most 595), latest $last"
     set skew [format %.1f [expr {$longest - $shortest}]]
-    report [expr {$skew <= 100}] skew "$skew ps (at most 100), earliest $first"
-  } else {
-    report 0 latency "no latency result, see $log"
+    report [expr {$skew <= 100}] skew "$mode $corner, $skew ps (at most 100), earliest $first"
   }
 }
 

@@ -10,11 +10,45 @@ read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(SLICE_NETLIST)
 link_design tmc
 
-# Parasitics of each level
+# Parasitics of each level, the slice's once for every instance
 read_spef $::env(TOP_SPEF)
-for {set k 0} {$k < 8} {incr k} {
-  read_spef -path u_slice_$k $::env(SLICE_SPEF)
+set slices [get_cells -filter "ref_name == tmc_slice"]
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
 }
+puts "slices $::env(MODE) $::env(CORNER) [llength $slices]"
+
+# A driver with loads but no parasitics means that a SPEF did not match its
+# level. Drivers without loads have no wire, so they are only counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+set unloaded 0
+set partial 0
+set section ""
+foreach line [split $annotation \n] {
+  if { [regexp {^Found (\d+) (unannotated|partially)} $line -> count section] } {
+    if { $section == "partially" } {
+      set partial $count
+    }
+    continue
+  }
+  if { $section != "unannotated" || ![regexp {^ (\S+)$} $line -> name] } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  if { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+         + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] } {
+    lappend unannotated $name
+  } else {
+    incr unloaded
+  }
+}
+puts "annotation $::env(MODE) $::env(CORNER) [llength $unannotated] $partial $unloaded [lindex $unannotated 0]"
 
 # The estimated run has no clock tree yet, so its clocks stay ideal
 set ::clock_tree_built [expr {!$::env(ESTIMATE)}]
@@ -38,27 +72,35 @@ puts "hold $::env(MODE) $::env(CORNER) [picoseconds [sta::worst_slack_cmd min]] 
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
-if { $::env(LATENCY) } {
-  # Insertion delay from u_pll/clk_out to every register and SRAM clock pin
-  # The latency of a pin is taken midway between its early and late arrival.
-  set sinks [sta::all_registers -clock_pins]
+if { !$::env(ESTIMATE) } {
+  # Insertion delay from the mode's clock source to every register and SRAM clock pin
+  # The latency of a pin is taken midway between its early and late arrival,
+  # since the derates split the two by 10%.
+  set clock [get_clocks $::env(CLOCK)]
+  set sinks {}
+  foreach pin [sta::all_registers -clock_pins] {
+    lappend sinks [get_full_name $pin]
+  }
   foreach sram [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"] {
-    set name [get_full_name $sram]
-    lappend sinks [get_pins $name/rclk] [get_pins $name/wclk]
+    lappend sinks [get_full_name $sram]/rclk [get_full_name $sram]/wclk
   }
   set latencies {}
-  foreach pin $sinks {
+  foreach name [lsort -unique $sinks] {
+    set pin [get_pins $name]
     set vertex [lindex [$pin vertices] 0]
     set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
     set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
-    if { $late == "NULL" || $early == "NULL" } {
-      puts "no arrival at [get_full_name $pin]"
+    if { $clock ni [get_property $pin clocks] || $late == "NULL" || $early == "NULL" } {
+      puts "no arrival at $name"
       continue
     }
-    lappend latencies [list [expr {([$late arrival] + [$early arrival]) / 2}] [get_full_name $pin]]
+    lappend latencies [list [expr {([$late arrival] + [$early arrival]) / 2}] $name]
   }
-  set latencies [lsort -real -index 0 $latencies]
-  lassign [lindex $latencies 0] shortest first_pin
-  lassign [lindex $latencies end] longest last_pin
-  puts "latency [llength $latencies] [picoseconds $shortest] [picoseconds $longest] $first_pin $last_pin"
+  puts "sources $::env(MODE) $::env(CORNER) [get_full_name [get_property $clock sources]]"
+  if { [llength $latencies] } {
+    set latencies [lsort -real -index 0 $latencies]
+    lassign [lindex $latencies 0] shortest first_pin
+    lassign [lindex $latencies end] longest last_pin
+    puts "latency $::env(MODE) $::env(CORNER) [llength $latencies] [picoseconds $shortest] [picoseconds $longest] $first_pin $last_pin"
+  }
 }

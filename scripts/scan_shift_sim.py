@@ -205,6 +205,11 @@ def main():
     args = parser.parse_args()
     if args.level == "top" and not args.slice:
         parser.error("the top needs --slice")
+    missing = [path for path in (args.design, args.slice) if path and not os.path.exists(path)]
+    for path in missing:
+        report(False, "inputs", f"{path} is missing")
+    if missing:
+        sys.exit(1)
     out = os.path.abspath(os.path.join(args.out, args.level))
     os.makedirs(out, exist_ok=True)
 
