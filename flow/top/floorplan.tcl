@@ -114,6 +114,61 @@ proc add_region {block name x0 y0 x1 y1 patterns} {
   puts "region $name: $members cells"
 }
 
+# Synthesis names only the flops of a flattened unit, so its logic joins the
+# region through the fan-in cones of those flops, up to the next register,
+# macro or port. In run top-r8 the unnamed logic of a merge stage was left
+# out and placed 100 um away in the channel between two slices.
+proc add_fanin_cones { group } {
+  set queue {}
+  foreach inst [$group getInsts] {
+    lappend queue $inst
+  }
+  set added 0
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getIoType] != "INPUT" || [$iterm getNet] == "NULL"
+        || [[$iterm getNet] isSpecial] } {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if { [$driver getIoType] != "OUTPUT" } {
+          continue
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if { [$master isBlock] || [$master isSequential] || [$source getGroup] != "NULL"
+          || [shared_driver $driver $group] } {
+          continue
+        }
+        $group addInst $source
+        lappend queue $source
+        incr added
+      }
+    }
+  }
+  puts "region [$group getName]: $added cells of logic joined"
+}
+
+# Logic that also feeds registers or cells of another unit, such as the reset
+# and test control fan-out, stays out of the region.
+proc shared_driver { driver group } {
+  foreach load [[$driver getNet] getITerms] {
+    if { [$load getIoType] != "INPUT" } {
+      continue
+    }
+    set inst [$load getInst]
+    set owner [$inst getGroup]
+    if { $owner != "NULL" && [$owner getName] != [$group getName] } {
+      return 1
+    }
+    if { $owner == "NULL" && ([[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]) } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Trunk stations halfway along each row, between slices 1 and 2 (5 and 6). The lower
 # station sits above the PLL keep-out, the upper one in the north strip.
 set station_w 60.0
@@ -130,6 +185,27 @@ add_region $block ingress $margin $margin [expr {$west_strip - 1.0}] [expr {$die
   [list $::env(TOP_INGRESS)]
 add_region $block east [expr {$east_edge + 1.0}] $margin [expr {$die_w - $margin}] [expr {$die_h - $margin}] \
   [list $::env(TOP_EAST)]
+
+# Each merge stage in the central channel along its slice's inner edge, the lower
+# row's in the channel's lower half and the upper row's in its upper half. Without
+# these, global placement spread a stage's 700 cells over the whole south strip and
+# its request loop took 1.6 ns of wire (run top-r7).
+set channel_bottom [expr {[snap $south_strip $row] + $slice_h}]
+foreach slice $slices {
+  regexp {(\d+)\D*$} [$slice getName] -> index
+  set box [$slice getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  if {$index < 4} {
+    set y0 $channel_bottom
+    set y1 [expr {$channel_bottom + $channel / 2}]
+  } else {
+    set y0 [expr {$channel_bottom + $channel / 2}]
+    set y1 [expr {$channel_bottom + $channel}]
+  }
+  add_region $block merge_$index $x0 $y0 $x1 $y1 [list [format $::env(TOP_MERGE) $index]]
+  add_fanin_cones [$block findGroup merge_$index]
+}
 
 # The reset synchronizers drive every control register of the top and the slices'
 # reset pins in one cycle, so they sit in the middle of the die, where the central

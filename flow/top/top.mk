@@ -43,14 +43,41 @@ TOP_STATION_NORTH := u_trunk_north/*
 TOP_INGRESS := u_ingress/*
 TOP_EAST := u_east/*
 TOP_RESET_SYNC := u_clock_reset.u_sync_*
-TOP_PLACE_DENSITY := 0.55
+TOP_MERGE := u_merge_%d.*
+TOP_PLACE_DENSITY := 0.75
 TOP_SCAN_CHAINS := 4
 TOP_SCAN_FIRST := 32
 TOP_FLOORPLAN_SETTINGS := TAPCELL=$(TOP_TAPCELL) STATION_SOUTH=$(TOP_STATION_SOUTH) \
   STATION_NORTH=$(TOP_STATION_NORTH) INGRESS=$(TOP_INGRESS) EAST=$(TOP_EAST) \
-  RESET_SYNC=$(TOP_RESET_SYNC)
+  RESET_SYNC=$(TOP_RESET_SYNC) MERGE=$(TOP_MERGE)
 TOP_PLACE_SETTINGS := DENSITY=$(TOP_PLACE_DENSITY) CHAINS=$(TOP_SCAN_CHAINS) \
   SCAN_FIRST=$(TOP_SCAN_FIRST)
+
+# Clock tree and repair. The top's tree runs in LVT like its flops.
+TOP_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CLOCK_ROOT := BUFx12f_ASAP7_75t_L
+TOP_CLOCK_GATE := ICGx4_ASAP7_75t_L
+TOP_GATE_SINKS := 30
+TOP_GATE_SPAN := 50
+TOP_SLICE_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+TOP_CLOCK_BUFFER_DISTANCE := 80
+TOP_HOLD_MARGIN := 10
+TOP_CTS_SETTINGS := CLOCK_ROOT=$(TOP_CLOCK_ROOT) CLOCK_GATE=$(TOP_CLOCK_GATE) \
+  GATE_SINKS=$(TOP_GATE_SINKS) GATE_SPAN=$(TOP_GATE_SPAN) SLICE_DELAY_BUFFER=$(TOP_SLICE_DELAY_BUFFER) \
+  CLOCK_BUFFER_DISTANCE=$(TOP_CLOCK_BUFFER_DISTANCE)
+TOP_REPAIR_SETTINGS := HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+
+# Routing on M2 to M7, with M8 and M9 for power
+TOP_SIGNAL_LAYERS := M2-M7
+TOP_CLOCK_LAYERS := M4-M7
+TOP_LAYER_ADJUSTMENT := 0.25
+TOP_ROUTE_SETTINGS := SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+  LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)
+
+# Liberty of every corner, the slice's and the PLL's views included
+top_slice_lib = $(subst _SS.lib,_$(1).lib,$(TOP_SLICE_LIB))
+top_libs = $(call corner_libs,$(TOP_PNR_VT),$(1)) $(call top_slice_lib,$(1)) \
+  views/tmc_pll_$(shell echo $(1) | tr A-Z a-z).lib $(SRAM_LIB)
 
 # Environment of our own stages
 TOP_COMMON := flow/common
@@ -59,29 +86,36 @@ TOP_ENV := DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=$(TOP_COMMON) 
   MACRO_LEFS="$(TOP_SLICE_LEF) $(TOP_PLL_LEF) $(SRAM_LEF)" \
   CORNERS=slow SLOW_LIBS="$(call corner_libs,$(TOP_PNR_VT),SS) $(TOP_SLICE_LIB) $(TOP_PLL_LIB) $(SRAM_LIB)" \
   SDC=$(TOP_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" REPORTS=$(TOP_BUILD)/reports \
-  $(foreach v,$(TOP_FLOORPLAN_SETTINGS) $(TOP_PLACE_SETTINGS),TOP_$(v))
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
+  $(foreach v,$(TOP_FLOORPLAN_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) \
+    $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS),TOP_$(v))
 TOP_COMMON_TCL := $(TOP_COMMON)/util.tcl $(TOP_FLOW)/checks.tcl
 TOP_PNR_SETTINGS := VT=$(TOP_PNR_VT) THREADS=$(THREADS)
 
-# Runs one stage: INPUT is the first prerequisite of the stamp, OUTPUT the target
+# Runs one stage: INPUT is the first prerequisite of the stamp, OUTPUT the target.
+# Stages from the clock tree on time both corners.
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	$(TOP_ENV) INPUT=$(1) OUTPUT=$@ \
-	  $(OPENROAD) -log $(TOP_BUILD)/logs/$(notdir $(basename $@)).log $(2)
+	$(TOP_ENV) $(if $(3),CORNERS="$(3)" FAST_LIBS="$(call top_libs,FF)" TYPICAL_LIBS="$(call top_libs,TT)") \
+	  INPUT=$(1) OUTPUT=$@ $(OPENROAD) -log $(TOP_BUILD)/logs/$(notdir $(basename $@)).log $(2)
 endef
 
-.PHONY: top top-synth top-floorplan top-pdn top-scan top-place \
+.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-gds top-signoff \
   top-check top-check-bad top-early top-image
 ALL_TARGETS += top top-check top-image
 CI_TARGETS += top-check-bad
 SIGNOFF_CONFIGS += signoff/tmc.toml
 
-top: $(TOP_BUILD)/3_place.odb
+top: $(TOP_BUILD)/6_final.gds
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/2_pdn.odb
 top-scan: $(TOP_BUILD)/3_scan.odb
 top-place: $(TOP_BUILD)/3_place.odb
+top-cts: $(TOP_BUILD)/4_repair.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
 
 # Placeholder slice abstract, never a hand-off view
 $(TOP_STAMPS)/placeholder.hash: FORCE
@@ -147,6 +181,72 @@ $(TOP_STAMPS)/place.hash: $(TOP_BUILD)/3_global_place.odb FORCE
 
 $(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/place.hash
 	$(call top_stage,$(TOP_BUILD)/3_global_place.odb,$(TOP_FLOW)/detail_place.tcl)
+
+# Clock tree
+TOP_STAGE_TCL := $(TOP_COMMON_TCL) flow/common/reports.tcl $(TOP_FLOW)/clock_report.tcl
+
+$(TOP_STAMPS)/cts.hash: $(TOP_BUILD)/3_place.odb FORCE
+	@$(HASH) $@ "$(TOP_CTS_SETTINGS) $(TOP_CLOCK_BUFFERS) $(TOP_PNR_SETTINGS)" $(TOP_BUILD)/3_place.odb \
+	  $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW)/cts.tcl flow/common/clock_tree.tcl flow/common/placement.tcl \
+	  $(TOP_STAGE_TCL)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts.hash
+	$(call top_stage,$(TOP_BUILD)/3_place.odb,$(TOP_FLOW)/cts.tcl,slow fast)
+
+# Setup and hold repair on the built tree at both corners
+$(TOP_STAMPS)/repair.hash: $(TOP_BUILD)/4_cts.odb FORCE
+	@$(HASH) $@ "$(TOP_REPAIR_SETTINGS) $(TOP_PNR_SETTINGS)" $(TOP_BUILD)/4_cts.odb $(TOP_SDC) \
+	  $(TOP_VIEWS) $(TOP_FLOW)/repair.tcl $(TOP_STAGE_TCL)
+
+$(TOP_BUILD)/4_repair.odb: $(TOP_STAMPS)/repair.hash
+	$(call top_stage,$(TOP_BUILD)/4_cts.odb,$(TOP_FLOW)/repair.tcl,slow fast)
+
+# Global route
+$(TOP_STAMPS)/global_route.hash: $(TOP_BUILD)/4_repair.odb FORCE
+	@$(HASH) $@ "$(TOP_ROUTE_SETTINGS) $(TOP_PNR_SETTINGS)" $(TOP_BUILD)/4_repair.odb $(TOP_SDC) \
+	  $(TOP_VIEWS) $(TOP_FLOW)/global_route.tcl $(TOP_STAGE_TCL)
+
+$(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/global_route.hash
+	$(call top_stage,$(TOP_BUILD)/4_repair.odb,$(TOP_FLOW)/global_route.tcl,slow fast)
+
+# Detailed route
+$(TOP_STAMPS)/route.hash: $(TOP_BUILD)/5_global_route.odb FORCE
+	@$(HASH) $@ "$(TOP_ROUTE_SETTINGS) $(TOP_PNR_SETTINGS)" $(TOP_BUILD)/5_global_route.odb \
+	  $(TOP_SDC) $(TOP_FLOW)/route.tcl $(TOP_STAGE_TCL)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.hash
+	$(call top_stage,$(TOP_BUILD)/5_global_route.odb,$(TOP_FLOW)/route.tcl,slow fast)
+
+# Fill, final database, netlist, parasitics and timing
+TOP_FINAL := $(addprefix $(TOP_BUILD)/6_final,.def .v _SS.spef _FF.spef)
+
+$(TOP_STAMPS)/final.hash: $(TOP_BUILD)/5_route.odb FORCE
+	@$(HASH) $@ "$(TOP_PNR_SETTINGS)" $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_VIEWS) \
+	  $(TOP_FLOW)/final.tcl flow/common/netlist.tcl $(TOP_STAGE_TCL)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final.hash
+	$(call top_stage,$(TOP_BUILD)/5_route.odb,$(TOP_FLOW)/final.tcl,slow fast)
+
+$(TOP_FINAL): $(TOP_BUILD)/6_final.odb
+
+# GDS with the slice's layout merged in. The PLL and the SRAMs have no layout,
+# so their cells stay empty.
+TOP_GDS_CELLS := $(foreach vt,$(TOP_PNR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) \
+  $(SLICE_BUILD)/6_final.gds
+
+$(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(call cell_lefs,$(TOP_PNR_VT)) $(TOP_SLICE_LEF) $(TOP_PLL_LEF) $(SRAM_LEF) \
+	  --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(SLICE_BUILD)/6_final.gds
+	GDS_ALLOW_EMPTY='(fakeregfile_64x64|tmc_pll)$$' klayout -zz -rd design_name=$(TOP) \
+	  -rd in_def=$< -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/6_gds.log
+
+top-signoff: $(TOP_BUILD)/6_final.gds
+	signoff run signoff/tmc.toml --out $(BUILD)/signoff/$(TOP)
 
 # Floorplan targets on the placed top
 top-check: $(TOP_BUILD)/3_place.odb

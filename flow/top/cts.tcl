@@ -1,0 +1,327 @@
+# tmc clock tree from the clock select to the registers, the slices and the forwarded clock ports
+source $::env(FLOW_COMMON)/util.tcl
+source $::env(FLOW_COMMON)/reports.tcl
+source $::env(FLOW_COMMON)/clock_tree.tcl
+source $::env(FLOW_COMMON)/placement.tcl
+source [file dirname [info script]]/clock_report.tcl
+open_stage
+
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# Buffers on the clock network
+# Placement's electrical repair buffered the clock select's output and long
+# clock nets as signals (run top-r11: five buffers, 185 ps, ahead of the
+# root, and chains of up to seven below the leaves). They are removed before
+# the tree is built.
+proc clock_network_buffers { net } {
+  set found {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [$iterm getIoType] != "INPUT" } {
+        continue
+      }
+      if { [regexp {^BUF} $master] } {
+        lappend found [$inst getName]
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif { [regexp {^ICG} $master] && [[$iterm getMTerm] getName] == "CLK" } {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set pll_clock [[[$block findInst u_pll] findITerm clk_out] getNet]
+foreach iterm [$pll_clock getITerms] {
+  if { [$iterm getIoType] == "INPUT" } {
+    set select_output [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+set clock_buffers [clock_network_buffers $select_output]
+puts "Buffers removed from the clock network: [llength $clock_buffers]"
+if { [llength $clock_buffers] > 0 } {
+  remove_buffers {*}$clock_buffers
+}
+
+# Clock gates of the flop FIFOs
+split_clock_gates $::env(TOP_GATE_SINKS) $::env(TOP_GATE_SPAN) $::env(TOP_CLOCK_GATE)
+
+# Forwarded clock ports off the core clock net
+# Synthesis drives the ports from the clock select, and placement put port
+# buffers in front of them. Both ports get a net of their own here, and the
+# buffers that fed them are removed. The ports are hung on the register tree
+# once it is built.
+set pll_net [[[$block findInst u_pll] findITerm clk_out] getNet]
+set select ""
+foreach iterm [$pll_net getITerms] {
+  if { [$iterm getIoType] == "INPUT" } {
+    set select [$iterm getInst]
+  }
+}
+set core_net ""
+foreach iterm [$select getITerms] {
+  if { [$iterm getIoType] == "OUTPUT" } {
+    set core_net [$iterm getNet]
+  }
+}
+foreach port {clk_out_west clk_out_east} {
+  set bterm [$block findBTerm $port]
+  if { [$bterm getNet] == $core_net } {
+    $bterm disconnect
+  } else {
+    set old [$bterm getNet]
+    $bterm disconnect
+    if { [llength [$old getITerms]] == 0 } {
+      odb::dbNet_destroy $old
+    }
+  }
+  set port_net [odb::dbNet_create $block ${port}_port]
+  $port_net setSigType CLOCK
+  $bterm connect $port_net
+}
+set removed 1
+while { $removed } {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if { $output != "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+}
+puts "Core clock net [$core_net getName], driven by [$select getName]"
+
+# Slices off the core clock net. They get a tree of their own below, since the
+# tree builder puts them on one macro tree with the clock gates, in clusters
+# up to 289 um wide (run top-r11: 487 to 895 ps at the registers).
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "tmc_slice" } {
+    set pin [$inst findITerm clk]
+    $pin disconnect
+    lappend slice_pins $pin
+  }
+}
+
+# Root buffer after the clock select, which is a small AO21
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CLOCK_ROOT)] clk_core_root]
+set tree [odb::dbNet_create $block clk_core_tree]
+$tree setSigType CLOCK
+foreach iterm [$core_net getITerms] {
+  if { [$iterm getIoType] != "OUTPUT" } {
+    $iterm disconnect
+    $iterm connect $tree
+  }
+}
+[$root findITerm A] connect $core_net
+[$root findITerm Y] connect $tree
+lassign [$select getLocation] x y
+$root setLocation $x $y
+$root setPlacementStatus PLACED
+
+# Leaf nets of the tree below NET_NAME that reach registers through buffers
+# alone, each with the output pin that drives it
+proc ungated_clock_leaves_from { net_name } {
+  set block [ord::get_db_block]
+  set queue [list [$block findNet $net_name]]
+  set leaves {}
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    set registers 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm getIoType] == "OUTPUT" } {
+        set driver $iterm
+      } elseif { [regexp {^BUF} [$master getName]] } {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } elseif { [$master isSequential] && ![regexp {^ICG} [$master getName]] } {
+        incr registers
+      }
+    }
+    if { $registers > 0 && $driver != "" } {
+      lappend leaves $net $driver
+    }
+  }
+  return $leaves
+}
+
+# Register tree, with the clock gates as leaves
+# The tree builder clusters the clock gates as macros, by default over up to
+# 289 um on this die. Buffers every 80 um and clear of the slices gave the
+# least spread of the trees tried (run top-r11).
+clock_tree_synthesis -clk_nets [$tree getName] \
+  -root_buf $::env(TOP_CLOCK_ROOT) -buf_list $::env(TOP_CLOCK_BUFFERS) \
+  -sink_clustering_enable -macro_clustering_max_diameter $::env(TOP_GATE_SPAN) \
+  -macro_clustering_size 8 -obstruction_aware -balance_levels \
+  -distance_between_buffers $::env(TOP_CLOCK_BUFFER_DISTANCE) \
+  -repair_clock_nets -dont_use_dummy_load
+lift_clock_gates
+
+# Slice tree
+# The slices' clock pins stand in four pairs across the central channel, at
+# the middle of each slice's inner edge, so a tree with one branch point per
+# level is balanced by its shape: a trunk from the clock select to the middle
+# of the channel, two buffers at the middles of the row halves, and one
+# buffer at each pair. A second clock_tree_synthesis in the session stops in
+# its characterization (CTS-0065), so the tree is built here.
+proc add_clock_buffer { name master input x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr { round($x * $dbu) - [[$buffer getMaster] getWidth] / 2 }] \
+    [expr { round($y * $dbu) }]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set pairs [dict create]
+set pin_y 0.0
+foreach pin $slice_pins {
+  set box [$pin getBBox]
+  set pin_x [expr { round(([$box xMin] + [$box xMax]) / 2.0 / $dbu) }]
+  set pin_y [expr { $pin_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $slice_pins] }]
+  dict lappend pairs $pin_x $pin
+}
+if { [dict size $pairs] != 4 } {
+  utl::error FLW 32 "slice clock pins in [dict size $pairs] columns, not 4"
+}
+set columns [lsort -real [dict keys $pairs]]
+set west [expr { ([lindex $columns 0] + [lindex $columns 1]) / 2.0 }]
+set east [expr { ([lindex $columns 2] + [lindex $columns 3]) / 2.0 }]
+set trunk_master [[ord::get_db] findMaster $::env(TOP_CLOCK_ROOT)]
+lassign [$select getLocation] x y
+set slice_root [odb::dbInst_create $block $trunk_master clk_slice_root]
+set root_net [odb::dbNet_create $block clk_slice_root]
+$root_net setSigType CLOCK
+[$slice_root findITerm A] connect $core_net
+[$slice_root findITerm Y] connect $root_net
+$slice_root setLocation $x $y
+$slice_root setPlacementStatus PLACED
+set trunk [add_clock_buffer clk_slice_trunk $trunk_master $root_net [expr { ($west + $east) / 2 }] $pin_y]
+foreach {half middle} [list west $west east $east] {
+  set branch [add_clock_buffer clk_slice_$half $trunk_master $trunk $middle $pin_y]
+  foreach column $columns {
+    if { abs($column - $middle) < abs($east - $west) / 2 } {
+      set leaf [add_clock_buffer clk_slice_[expr { int($column) }] $trunk_master $branch $column $pin_y]
+      foreach pin [dict get $pairs $column] {
+        $pin connect $leaf
+      }
+    }
+  }
+}
+
+# Each forwarded clock port gets a buffer beside the leaf of the register
+# tree nearest to its pin, fed like that leaf, so that the port's clock and
+# the port registers' clock arrive together.
+proc hang_port_on_register_tree { port } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set best ""
+  set best_distance 0
+  foreach {net driver} [ungated_clock_leaves_from [[$block findNet clk_core_tree] getName]] {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set leaf [$best getInst]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$port]
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect [$bterm getNet]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s driven by %s, fed like %s, %.1f um from the pin" $port [$buffer getName] \
+    [$leaf getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+}
+
+
+foreach port {clk_out_west clk_out_east} {
+  hang_port_on_register_tree $port
+}
+
+# Slice tree delay
+# The slices' registers should see the clock at the mean arrival of the top's
+# registers, so the slice clock pins are due that much earlier than the mean
+# by the slice's own insertion delay (midway between the minimum and maximum
+# clock tree paths of its slow view). Buffers go in at the slice tree's root
+# until its pins are within half a buffer of that time.
+proc slice_insertion_delay { } {
+  foreach lib $::env(SLOW_LIBS) {
+    if { [regexp {tmc_slice[^/]*\.lib$} $lib] } {
+      set in [open $lib]
+      set text [read $in]
+      close $in
+      regexp {pin\("clk"\)(.*?)pin\(} $text -> clock_pin
+      regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $clock_pin -> low
+      regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $clock_pin -> high
+      return [expr { ($low + $high) / 2 * 1e-12 }]
+    }
+  }
+  utl::error FLW 31 "no slow Liberty view of tmc_slice"
+}
+
+proc slice_pin_arrival { pins } {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set name [[$pin getInst] getName]/clk
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set total [expr { $total + [dict get [::clock_arrival::at_vertex $vertex rise] clk_core slow] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [dict get [lindex [::clock_arrival::measure clk_core] 2] slow]
+set target [expr { $register_mean - [slice_insertion_delay] }]
+set delay_master [[ord::get_db] findMaster $::env(TOP_SLICE_DELAY_BUFFER)]
+set added 0
+while { $added < 40 } {
+  set arrival [slice_pin_arrival $slice_pins]
+  puts [format "slice clock pins at %.1f ps, due at %.1f ps" [expr { $arrival * 1e12 }] [expr { $target * 1e12 }]]
+  if { $arrival > $target - 10e-12 } {
+    break
+  }
+  incr added
+  set buffer [odb::dbInst_create $block $delay_master clk_slice_delay_$added]
+  set net [odb::dbNet_create $block clk_slice_delay_$added]
+  $net setSigType CLOCK
+  [$slice_root findITerm A] disconnect
+  [$slice_root findITerm A] connect $net
+  [$buffer findITerm A] connect $core_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+puts "Slice tree delay buffers: $added"
+
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+write_stage
+
+estimate_parasitics -placement
+report_top_clock clk_core $::env(REPORTS)/4_cts_clock.txt

@@ -1,0 +1,28 @@
+# tmc setup and hold repair on the built clock tree, at both corners
+source $::env(FLOW_COMMON)/util.tcl
+source $::env(FLOW_COMMON)/reports.tcl
+source [file dirname [info script]]/clock_report.tcl
+set ::clock_tree_built 1
+open_stage {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# The test controls are constant in both sign-off modes, so repair buffers
+# their nets but fixes no timing from them.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_false_path -from [get_ports {test_mode scan_en}]
+report_top_clock clk_core $::env(REPORTS)/4_repair_clock.txt
+
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+
+estimate_parasitics -placement
+connect_supplies
+check_supplies
+report_cell_mix
+report_corner_timing $::env(REPORTS)/4_repair_timing.txt
+write_stage
