@@ -118,3 +118,58 @@ placement parasitics. Area is standard-cell area without macros.
      - not run
      - not recorded
      - ``top-r7-slice-views.rst``
+   * - top-r8
+     - 8ae75cb
+     - tmc
+     - detailed placement and repair
+     - -285.0
+     - -14,553
+     - not run
+     - not recorded
+     - not run
+     - 6,112
+     - ``top-r8-r12-merge-regions.rst``
+   * - top-r9
+     - 8ae75cb
+     - tmc
+     - detailed placement and repair
+     - -969.6
+     - -1,738,415
+     - not run
+     - not recorded
+     - not run
+     - 8,167
+     - ``top-r8-r12-merge-regions.rst``
+   * - top-r11
+     - 8ae75cb
+     - tmc
+     - detailed placement and repair; clock tree trials
+     - -49.5
+     - -13,740
+     - not run
+     - 0.19 at the end of global placement
+     - not run
+     - 6,487
+     - ``top-r8-r12-merge-regions.rst``, ``top-r11-clock-tree.rst``
+   * - top-r12
+     - 8ae75cb
+     - tmc
+     - detailed placement failed (DPL-0036)
+     - n/a
+     - n/a
+     - not run
+     - not recorded
+     - not run
+     - n/a
+     - ``top-r8-r12-merge-regions.rst``
+   * - slice-r3
+     - ae27bd6
+     - tmc_slice
+     - routed, fill, GDS
+     - -30.4
+     - -582
+     - +21.3 (SS), -20.5 (FF)
+     - 0
+     - 0 (router)
+     - 9,724
+     - ``slice-r3-route.rst``

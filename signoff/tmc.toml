@@ -1,5 +1,7 @@
 # TMC core top level
 include = "signoff/tmc.limits.toml"
+# The top holds about 50,000 cells and eight slice layouts, so every tool gets three times its time-out.
+patience = 3
 design = "design.json"
 
 [files]

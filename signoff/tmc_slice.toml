@@ -1,5 +1,7 @@
 # TMC slice, hardened once and placed eight times
 include = "signoff/tmc_slice.limits.toml"
+# The slice holds about 67,000 cells, so every tool gets twice its time-out.
+patience = 2
 design = "designs/tmc_slice.json"
 
 [files]

@@ -4,6 +4,100 @@ read_views
 read_db $::env(INPUT)
 write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
 
+# Pin windows in the obstructions
+# With -bloat_occupied_layers each routing layer is obstructed over the whole
+# block, pins included, and the top's router then found no access point for
+# cfg_rst_n of any slice (DRT-0073). On the pins' layer, the obstruction
+# leaves a window of one track pitch around each pin.
+proc layer_pitch { name } {
+  set layer [[ord::get_db_tech] findLayer $name]
+  return [expr { [$layer getPitch] / double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
+}
+
+# Rectangles of BOX less WINDOWS, by bands between the windows' edges
+proc subtract_windows { box windows } {
+  lassign $box x0 y0 x1 y1
+  set cuts [list $y0 $y1]
+  foreach window $windows {
+    lassign $window wx0 wy0 wx1 wy1
+    foreach y [list $wy0 $wy1] {
+      if { $y > $y0 && $y < $y1 } {
+        lappend cuts $y
+      }
+    }
+  }
+  set cuts [lsort -real -unique $cuts]
+  set rects {}
+  foreach bottom [lrange $cuts 0 end-1] top [lrange $cuts 1 end] {
+    set open {}
+    foreach window $windows {
+      lassign $window wx0 wy0 wx1 wy1
+      if { $wy0 <= $bottom && $wy1 >= $top } {
+        lappend open [list [expr { max($wx0, $x0) }] [expr { min($wx1, $x1) }]]
+      }
+    }
+    set x $x0
+    foreach span [lsort -real -index 0 $open] {
+      lassign $span left right
+      if { $left > $x } {
+        lappend rects [list $x $bottom $left $top]
+      }
+      set x [expr { max($x, $right) }]
+    }
+    if { $x < $x1 } {
+      lappend rects [list $x $bottom $x1 $top]
+    }
+  }
+  return $rects
+}
+
+set in [open $::env(OUTPUT)]
+set lines [split [read $in] "\n"]
+close $in
+set windows [dict create]
+set pin ""
+set layer ""
+foreach line $lines {
+  if { [regexp {^\s*PIN\s+(\S+)} $line -> pin] } {
+  } elseif { [regexp {^\s*OBS\s*$} $line] } {
+    set pin ""
+  } elseif { $pin != "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
+  } elseif { $pin != "" && $pin ni {VDD VSS}
+    && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1] } {
+    set margin [layer_pitch $layer]
+    dict lappend windows $layer [list [expr { $x0 - $margin }] [expr { $y0 - $margin }] \
+      [expr { $x1 + $margin }] [expr { $y1 + $margin }]]
+  }
+}
+set out [open $::env(OUTPUT) w]
+set obs 0
+set layer ""
+set opened 0
+set last [expr { [llength $lines] - 1 }]
+set index -1
+foreach line $lines {
+  incr index
+  if { [regexp {^\s*OBS\s*$} $line] } {
+    set obs 1
+  } elseif { $obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
+  } elseif { $obs && [dict exists $windows $layer]
+    && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> indent x0 y0 x1 y1] } {
+    foreach rect [subtract_windows [list $x0 $y0 $x1 $y1] [dict get $windows $layer]] {
+      puts $out [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$rect]
+    }
+    incr opened
+    continue
+  } elseif { $obs && [regexp {^\s*END\s*$} $line] } {
+    set obs 0
+  }
+  puts -nonewline $out $line
+  if { $index < $last } {
+    puts $out ""
+  }
+}
+close $out
+puts "Obstructions opened at pins: $opened on [dict keys $windows]"
+
 # Pins and directions of the abstract
 set pins [dict create]
 set layers [dict create]
@@ -27,7 +121,7 @@ set ports [dict create]
 set in [open $::env(SLICE_NETLIST)]
 set inside 0
 while { [gets $in line] >= 0 } {
-  if { [regexp "^module $::env(DESIGN)\\\\(" $line] } {
+  if { [regexp "^module $::env(DESIGN)\\(" $line] } {
     set inside 1
   } elseif { $inside && [regexp {^endmodule} $line] } {
     break

@@ -5,9 +5,9 @@ source $::env(FLOW_COMMON)/netlist.tcl
 set ::clock_tree_built 1
 open_stage
 
-# Fill every gap in the rows. Decap cells are left out, because their M1
+# Fill every gap in the rows, with the fill of each Vt. Decap cells are left out, because their M1
 # shapes can break spacing to wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 check_rows_filled
 connect_supplies
@@ -22,7 +22,7 @@ restore_port_net_names
 # patches.
 write_stage
 write_def [file rootname $::env(OUTPUT)].def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} \
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} \
   [file rootname $::env(OUTPUT)].v
 
 # ASAP7 has one set of extraction rules, so both corners get the same

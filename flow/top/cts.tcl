@@ -261,6 +261,62 @@ foreach port {clk_out_west clk_out_east} {
   hang_port_on_register_tree $port
 }
 
+# Gate tree delay
+# The tree builder gives the clock gates a tree of their own beside the
+# registers' and does not balance the two (run top-r11: gated registers at
+# 454 to 654 ps, free ones at 604 to 841). Buffers go in at the root of the
+# gates' tree until the two means are within half a buffer.
+proc register_means { } {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set gated {}
+  set free {}
+  dict for {pin corners} $pins {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set time [dict get $corners slow]
+    if { [regexp {^ICG} [get_property [get_cells -of_objects $driver] ref_name]] } {
+      lappend gated $time
+    } else {
+      lappend free $time
+    }
+  }
+  return [list [expr { [tcl::mathop::+ {*}$gated] / [llength $gated] }] \
+    [expr { [tcl::mathop::+ {*}$free] / [llength $free] }]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gate_loads {}
+foreach iterm [$tree getITerms] {
+  if { [$iterm getIoType] != "INPUT" } {
+    continue
+  }
+  set output [[[$iterm getInst] findITerm Y] getNet]
+  if { $output == "NULL" || ![string match *_regs [$output getName]] } {
+    lappend gate_loads $iterm
+  }
+}
+set delay_master [[ord::get_db] findMaster $::env(TOP_SLICE_DELAY_BUFFER)]
+set gate_input $tree
+lassign [$root getLocation] root_x root_y
+set added 0
+while { $added < 40 && [llength $gate_loads] > 0 } {
+  lassign [register_means] gated free
+  puts [format "gated registers at %.1f ps, free ones at %.1f ps" [expr { $gated * 1e12 }] [expr { $free * 1e12 }]]
+  if { $gated > $free - 10e-12 } {
+    break
+  }
+  incr added
+  set net [add_clock_buffer clk_gate_delay_$added $delay_master $gate_input \
+    [expr { $root_x / double($dbu) }] [expr { $root_y / double($dbu) }]]
+  foreach iterm $gate_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set gate_input $net
+  estimate_parasitics -placement
+}
+puts "Gate tree delay buffers: $added"
+
 # Slice tree delay
 # The slices' registers should see the clock at the mean arrival of the top's
 # registers, so the slice clock pins are due that much earlier than the mean
@@ -293,8 +349,6 @@ proc slice_pin_arrival { pins } {
   return [expr { $total / [llength $pins] }]
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set register_mean [dict get [lindex [::clock_arrival::measure clk_core] 2] slow]
 set target [expr { $register_mean - [slice_insertion_delay] }]
 set delay_master [[ord::get_db] findMaster $::env(TOP_SLICE_DELAY_BUFFER)]

@@ -16,7 +16,11 @@ report_top_clock clk_core $::env(REPORTS)/4_repair_clock.txt
 
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+# Hold repair may stop at its buffer limit (RSZ-0060) while the register
+# tree's spread is large. What it left is reported below and at sign-off.
+if { [catch { repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) } message] } {
+  utl::warn FLW 33 "hold repair stopped: $message"
+}
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 
