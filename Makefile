@@ -62,7 +62,7 @@ ci:
 	done; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory THREADS=4 $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory THREADS=4 SLICE_THREADS=4 TOP_THREADS=4 $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
 	wait; \

@@ -82,7 +82,10 @@ SLICE_ENV := DESIGN=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=flow/commo
     $(SLICE_CTS_SETTINGS) $(SLICE_REPAIR_SETTINGS) $(SLICE_ROUTE_SETTINGS),SLICE_$(v))
 SLICE_COMMON_TCL := flow/common/util.tcl
 SLICE_REPORTS_TCL := $(SLICE_COMMON_TCL) flow/common/reports.tcl
-SLICE_PNR_SETTINGS := VT=$(SLICE_PNR_VT) THREADS=$(THREADS)
+# The slice's runs repeat exactly only at one thread count, so it is pinned
+# here apart from the top's.
+SLICE_THREADS ?= 6
+SLICE_PNR_SETTINGS := VT=$(SLICE_PNR_VT) THREADS=$(SLICE_THREADS)
 
 # Runs one of our own stages on the database or netlist given, writing the
 # target, with the corners given (placement times the slow corner alone) and
@@ -90,7 +93,8 @@ SLICE_PNR_SETTINGS := VT=$(SLICE_PNR_VT) THREADS=$(THREADS)
 define slice_stage
 	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	$(SLICE_ENV) $(4) CORNERS="$(or $(3),slow)" INPUT=$(1) OUTPUT=$@ \
-	  $(OPENROAD) -log $(SLICE_BUILD)/logs/$(notdir $(basename $@)).log $(2)
+	  openroad -exit -no_splash -no_init -threads $(SLICE_THREADS) \
+	  -log $(SLICE_BUILD)/logs/$(notdir $(basename $@)).log $(2)
 endef
 
 .PHONY: slice slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts \
@@ -120,7 +124,7 @@ $(SLICE_BUILD)/1_synth.v: $(SLICE_STAMPS)/synth.hash
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	  DESIGN_CONFIG=$(abspath $(SLICE_FLOW)/config.mk) WORK_HOME=$(abspath $(SLICE_ORFS)) \
 	  VERILOG_FILES="$(abspath $(SLICE_RTL))" SDC_FILE=$(abspath $(SLICE_SDC)) \
-	  ASAP7_USE_VT="$(SLICE_SYNTH_VT)" DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(THREADS) \
+	  ASAP7_USE_VT="$(SLICE_SYNTH_VT)" DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(SLICE_THREADS) \
 	  do-yosys-canonicalize do-yosys
 	cp $(SLICE_ORFS)/logs/asap7/$(SLICE)/base/1_2_yosys.log $(SLICE_BUILD)/logs/1_synth.log
 	cp $(SLICE_ORFS)/reports/asap7/$(SLICE)/base/synth_stat.txt $(SLICE_BUILD)/reports/1_synth_stat.txt
@@ -289,5 +293,5 @@ slice-image: $(SLICE_BUILD)/$(SLICE)_routed.png
 # The picture is cut to 32 colours, which keeps it under 300 kB.
 $(SLICE_BUILD)/$(SLICE)_routed.png: $(SLICE_BUILD)/6_final.odb $(SLICE_FLOW)/image.tcl
 	$(SLICE_ENV) INPUT=$< OUTPUT=$(SLICE_BUILD)/image_full.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -exit -no_splash -no_init -threads $(THREADS) $(SLICE_FLOW)/image.tcl
+	  openroad -gui -exit -no_splash -no_init -threads $(SLICE_THREADS) $(SLICE_FLOW)/image.tcl
 	convert $(SLICE_BUILD)/image_full.png -colors 32 $@

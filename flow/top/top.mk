@@ -90,14 +90,16 @@ TOP_ENV := DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=$(TOP_COMMON) 
   $(foreach v,$(TOP_FLOORPLAN_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) \
     $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS),TOP_$(v))
 TOP_COMMON_TCL := $(TOP_COMMON)/util.tcl $(TOP_FLOW)/checks.tcl
-TOP_PNR_SETTINGS := VT=$(TOP_PNR_VT) THREADS=$(THREADS)
+TOP_THREADS ?= 8
+TOP_PNR_SETTINGS := VT=$(TOP_PNR_VT) THREADS=$(TOP_THREADS)
 
 # Runs one stage: INPUT is the first prerequisite of the stamp, OUTPUT the target.
 # Stages from the clock tree on time both corners.
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(TOP_ENV) $(if $(3),CORNERS="$(3)" FAST_LIBS="$(call top_libs,FF)" TYPICAL_LIBS="$(call top_libs,TT)") \
-	  INPUT=$(1) OUTPUT=$@ $(OPENROAD) -log $(TOP_BUILD)/logs/$(notdir $(basename $@)).log $(2)
+	  INPUT=$(1) OUTPUT=$@ openroad -exit -no_splash -no_init -threads $(TOP_THREADS) \
+	  -log $(TOP_BUILD)/logs/$(notdir $(basename $@)).log $(2)
 endef
 
 .PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-gds top-signoff \
@@ -136,7 +138,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.hash
 	  VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(abspath $(TOP_SDC)) \
 	  ADDITIONAL_LEFS="$(abspath $(TOP_SLICE_LEF) $(TOP_PLL_LEF))" \
 	  ADDITIONAL_LIBS="$(abspath $(TOP_SLICE_LIB) $(TOP_PLL_LIB))" \
-	  ASAP7_USE_VT="$(TOP_SYNTH_VT)" DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(THREADS) \
+	  ASAP7_USE_VT="$(TOP_SYNTH_VT)" DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(TOP_THREADS) \
 	  do-yosys-canonicalize do-yosys
 	cp $(TOP_ORFS)/logs/asap7/$(TOP)/base/1_2_yosys.log $(TOP_BUILD)/logs/1_synth.log
 	cp $(TOP_ORFS)/reports/asap7/$(TOP)/base/synth_stat.txt $(TOP_BUILD)/reports/1_synth_stat.txt
@@ -270,4 +272,4 @@ top-image: $(TOP_BUILD)/tmc_placed.png
 
 $(TOP_BUILD)/tmc_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.tcl
 	$(TOP_ENV) INPUT=$< OUTPUT=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -exit -no_splash -no_init -threads $(THREADS) $(TOP_FLOW)/image.tcl
+	  openroad -gui -exit -no_splash -no_init -threads $(TOP_THREADS) $(TOP_FLOW)/image.tcl
