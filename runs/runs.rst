@@ -173,3 +173,25 @@ placement parasitics. Area is standard-cell area without macros.
      - 0 (router)
      - 9,724
      - ``slice-r3-route.rst``
+   * - top-r13
+     - a2940db
+     - tmc
+     - clock tree and repair; global routing stopped (DRT-0073)
+     - -794.9
+     - -1,057,532
+     - -438.7 (SS), -283.5 (FF)
+     - not reached
+     - not run
+     - 7,602
+     - ``top-r13-clock-tree-route.rst``
+   * - slice sign-off
+     - 7b4e08d
+     - tmc_slice
+     - full sign-off run: SIGNOFF OPEN (ir, slack, electrical)
+     - -30.4
+     - -582
+     - -20.5 (FF)
+     - 0
+     - 0
+     - 9,724
+     - ``slice-r3-signoff.rst``

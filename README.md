@@ -9,38 +9,44 @@ identical hardened slices (`tmc_slice`, 9 SRAM macros each) share the azimuth;
 the top level (`tmc`) holds the input router, the merge chains, the duplicate
 filter, the clock and reset unit and the PLL as a black box.
 
-![Placed slice: eight stub banks in two columns, the track buffer near the input edge, the claim table region in the middle](doc/images/tmc_slice_placed.png)
+![Routed slice: SRAM columns along the west and east edges, the track buffer near the input edge, the claim table in the middle](doc/images/tmc_slice_routed.png)
 
-The design is not signed off yet. The table below gives what is measured, with
-the commit and run of each figure; `runs/runs.rst` lists the runs and their
-records.
+The design is not signed off yet. The slice is routed to GDS and its full
+sign-off run ends SIGNOFF OPEN with three open checks; the top is placed,
+clock-tree built and repaired, and its global routing is blocked by the
+router's pin access on the slice macro (see the table). The table gives what
+is measured, with the commit and run of each figure; `runs/runs.rst` lists
+the runs and their records.
 
 | Target | Required | Measured | Commit, run | Status |
 | --- | --- | --- | --- | --- |
-| Function, 12 bench runs on the RTL | all pass | all pass at both levels | 8ae75cb, `signoff run --only lock,design,bench` in CI | closed |
-| Mutants (all modules, control logic) | 26 of 30, 14 of 20 | top 28/30 and 14/20; slice 26/30 and 20/20 | 8a0e9e3, `signoff run --only mutants,coverage` | closed, at the bar |
-| Coverage, lines and branches | 90% | top 100% and 99.5%; slice 100% and 99.1% | 8a0e9e3, same run | closed |
-| Event interval | at most 450 cycles | 450 (mean in steady state; single trailer intervals 448 and 452) | 8ae75cb, bench `workload` in the CI run (`runs/ci.rst`) | closed |
-| Output latency, last input beat to trailer | at most 600 cycles | 472 | 8ae75cb, bench `workload` in the CI run (`runs/ci.rst`) | closed |
-| Input latency, west port to bank of the farthest slice | at most 6 cycles | 5 | 8ae75cb, every bench run in the CI run | closed |
+| Function, 12 bench runs on the RTL | all pass | all pass at both levels; on the slice's netlists too (gatesim) | 7b4e08d, slice sign-off run; CI | closed |
+| Mutants (all modules, control logic) | 26 of 30, 14 of 20 | top 28/30 and 14/20; slice 26/30 and 20/20 | 8a0e9e3, `signoff run --only mutants,coverage`; slice sign-off run passes mutants | closed, at the bar |
+| Coverage, lines and branches | 90% | top 100% and 99.5%; slice 100% and 99.1% | 8a0e9e3; slice sign-off run passes coverage | closed |
+| Event interval | at most 450 cycles | 450 | 7b4e08d, slice sign-off run (bench `workload`) | closed |
+| Output latency, last input beat to trailer | at most 600 cycles | 472 | 7b4e08d, slice sign-off run | closed |
+| Input latency, west port to bank of the farthest slice | at most 6 cycles | 5 | 7b4e08d, slice sign-off run | closed |
 | `LANES` | 2 to 4, nearest 27,000 cells | 3 (2 misses the output bound at 608 cycles) | 00a543f, `runs/sizing-lanes.rst` | closed |
-| Slice size | estimated 27,000 cells | 54,627 cells, 13,710 flops at synthesis (estimate corrected) | 7d50cc3, slice-r1 | corrected |
-| Top size, own logic | estimated 15,000 cells | 33,770 cells, 9,304 flops at synthesis (estimate corrected) | 872bcf8, top-r6 | corrected |
-| Slice setup at SS, placed | WNS no worse than -50 ps | +0.6 ps (ideal clocks) | 7d50cc3, slice-r1 | closed for placement |
-| Top setup at SS, placed | WNS no worse than -50 ps | +3.4 ps with a placeholder slice view (top-r6); with the slice's own early views, repair started at -2265 ps in one stretched merge stage and was stopped (top-r7) | 872bcf8, top-r6; 8ae75cb, top-r7 | open: the next change is in `runs/top-r7-slice-views.rst` |
-| Slice utilization | 53% | 53.2% | 7d50cc3, slice-r1 | closed |
-| SLVT share | at most 28% of cells | slice 0.1%, top 0% | slice-r1, top-r6 | closed for placement |
-| Scan shift through every chain | every chain shifts | 4 slice chains of 3,428 flops, 36 top chains, 0 misses | b2c9605, `make scan-shift-sim` on the placed databases | closed for placement |
+| Slice size | estimated 27,000 cells | 58,399 at synthesis with scan (estimate corrected), 65,943 routed | slice-r3 | corrected |
+| Top size, own logic | estimated 15,000 cells | 33,770 at synthesis; 51,298 after the tree and hold repair | top-r13 | corrected |
+| Slice routing | no overflow, clean | 0 overflow; detailed routing 0 violations in 53 minutes; sign-off routing, DRC and LVS pass | ae27bd6, slice-r3; 7b4e08d, slice sign-off run | closed |
+| Slice setup and hold, SS and FF, extracted | met | setup -30.4 ps at SS (35 endpoints); hold -20.5 ps at FF (322 endpoints), -2.6 ps at TT | slice-r3, slice sign-off run | open: the routed-database ECO stopped in detailed routing |
+| Slice IR drop | 0.6% (the slice's share of 2%) | 1.65% VDD, 1.70% VSS | slice sign-off run | open: grid over the SRAM columns |
+| Slice slew | 0.32 ns | 0.475 ns on the cleaner flops' scan enable (1,095 pins) | slice sign-off run | open |
+| Slice utilization | 53% | 53.2% placed; 57.3% routed (9,724 um2 of cells and 2,107 um2 of SRAM in a 20,632 um2 core), after the clock tree and 6,868 hold buffers | slice-r1, slice-r3 | open: the routed figure is over the plan
+| SLVT share | at most 28% of cells | slice 1.9%, top 0% | slice-r3, top-r13 | closed |
+| Top setup at SS, placed | WNS no worse than -50 ps | -49.5 ps with early slice views (top-r11); -110.6 ps with the routed slice's views (top-r13) | 3c276e0, top-r11; a2940db, top-r13 | open |
+| Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top registers 570 to 837 ps at SS (placement parasitics); slice pins balanced to 1.0 ps; whole tree about 570 to 840 ps | a2940db, top-r13 | open: register tree spread |
+| Top setup and hold after the tree | met | setup -794.9 ps (SS), hold -438.7 ps (SS); hold repair stopped at its limit | top-r13 | open |
+| Top routing | no overflow, clean | global routing blocked: no access point for the slice's first connected pin (DRT-0073) | top-r13 | open: slice pins off the die edge |
+| Flat timing across both levels, both modes | met | see `runs/flat-timing-estimate.rst` (placement parasitics at the top) | a2940db | open |
+| Static IR drop per rail, both levels added | at most 2% | slice alone 1.65% and 1.70%; top not analysed | slice sign-off run | open |
+| Scan shift through every chain | every chain shifts | see `runs/flat-timing-estimate.rst` | a2940db | see record |
 | Four-state reset simulation | no control output unknown | slice RTL and top netlist pass | 872bcf8, `make reset-sim` | closed |
-| Slice after its clock tree and repair, SS and FF | setup and hold met | setup -0.7 ps at SS; hold +35.0 ps at SS and +14.6 ps at FF | a2dc5db, slice-r2 | open |
-| Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | inside the slice only: 178 to 260 ps, 81 ps of skew at SS (budget 250 ps, 40 ps) | a2dc5db, slice-r2 | open |
-| Routing, slice and top | no overflow, clean | slice global routing stopped unconverged after 30 minutes | a2dc5db, slice-r2 | open |
-| Flat timing across both levels, both modes | met | not run on routed views | | open |
-| Static IR drop per rail, both levels added | at most 2% | not analysed | | open |
-| DRC, LVS with the PLL abstract | clean | not run | | open |
-| Full sign-off run of each level | SIGNOFF PASS | not run | | open |
+| DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass; top: not run (not routed) | slice sign-off run | open for the top |
+| Full sign-off run of each level | SIGNOFF PASS | slice: SIGNOFF OPEN, 24 passed, open ir, slack, electrical; top: not run | 7b4e08d, slice sign-off run | open |
 
-Every open item of the full sign-off runs stands in `signoff/pending` with its
+Every open item of the sign-off runs stands in `signoff/pending` with its
 figure. The RTL was frozen at commit 872bcf8. A later RTL change needs a
 reason from a report, a review or a failing test, given in its commit
 message. One such change followed: 8ae75cb drops the slice's constant zero
@@ -53,6 +59,8 @@ check is looser than the requirements state, though nothing fails under it.
 The PLL's Liberty states its 4 mW and the locked limits add 4 mW more, so a
 power run may count it twice. In test mode the clock gates follow
 `test_mode`, as planned, so gated registers reload in every capture cycle.
+The slice's pins stand on its die edge, which the parent's router does not
+take for the first connected pin (`runs/top-r13-clock-tree-route.rst`).
 
 ## Layout of the repository
 
@@ -76,6 +84,11 @@ SIGNOFF PASS at every level, with our own scripts passing, signs the design
 off.
 
 ## Building and testing
+
+`make signoff` rebuilds both levels to GDS, runs the sign-off command on
+each and then our own checks, and ends with a line per step. Each level's
+thread count is fixed (`SLICE_THREADS`, `TOP_THREADS`), because a run
+repeats exactly only at one count.
 
 The test command is `make ci`, which `.ci/run` calls: the sign-off command's
 lock, design, bench, mutant and coverage checks at both levels, the slice flow
