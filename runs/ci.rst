@@ -31,3 +31,16 @@ each.
 The first try of this run failed ``slice-ci-place``: global placement without
 timing left two cells inside the claim-table region beyond the default search
 of the legalizer (DPL-0036), fixed in ``ca6fd40``.
+
+Second CI run on a fresh clone
+------------------------------
+
+``bash .ci/run`` on a fresh clone of commit ``7b4e08d``, the same way, while a
+flat timing run and a scan simulation used two more cores. The top's
+sign-off now takes nine cores and the slice's three, and each level's flow
+steps four threads. It ended::
+
+    9 passed, 0 failed
+    rc=0 seconds=1069
+
+The run took 17.8 minutes, inside the aim of 20.

@@ -72,15 +72,16 @@ repaired database in a session of its own, still failed on it:
 - the slices moved 30 nm so that their pins lie on the top's M5 tracks;
 - the slice's M5 obstruction removed along both pin edges;
 - ``pin_access -min_access_points 1``, with via-in-pin on M5 and M6, or with
-  M6 as the via access layer.
+  M6 as the via access layer;
+- every pin on the inner edge extended 1 um into the slice, with the M5
+  obstruction cut back by 1.2 um.
 
-With ``cfg_rst_n`` disconnected, the next pin (``clk``) failed in the same
-way, so the router refuses the first connected pin of this macro, whatever
-the geometry around it. The router also warns that the pins stand off its
-grid (``DRT-0418``, ``DRT-0419``). The slice's pins sit on the die edge
-with a length of 0.192 um. The next change is in the slice's floorplan:
-pins that reach further into the slice, clear of its edge, so that the
-parent's router can take them from a point away from the instance edge,
-and the slice routed again. Not run on the top because of this: detailed
-routing, fill, GDS, the sign-off run, LVS and flat timing on extracted
-parasitics.
+With ``cfg_rst_n`` disconnected, the next pin in the abstract's order
+(``clk``) failed in the same way. The router refuses the first connected
+pin of this macro whatever the geometry around it, so the cause is not in
+the floorplan of either level as far as these trials reach. It also warns
+that the pins stand off its grid (``DRT-0418``, ``DRT-0419``). Not run on
+the top because of this: detailed routing, fill, GDS, the sign-off run, LVS
+and flat timing on extracted parasitics. The next step is a reduced case of
+one slice abstract in a small parent, to find what the router needs of the
+first pin, before the slice's pins are changed.

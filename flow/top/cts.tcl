@@ -175,10 +175,12 @@ lift_clock_gates
 # of the channel, two buffers at the middles of the row halves, and one
 # buffer at each pair. A second clock_tree_synthesis in the session stops in
 # its characterization (CTS-0065), so the tree is built here.
+# Each net takes the name of its driver with _clock added, since Verilator
+# rejects an instance and a net of one name.
 proc add_clock_buffer { name master input x y } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
@@ -207,7 +209,7 @@ set east [expr { ([lindex $columns 2] + [lindex $columns 3]) / 2.0 }]
 set trunk_master [[ord::get_db] findMaster $::env(TOP_CLOCK_ROOT)]
 lassign [$select getLocation] x y
 set slice_root [odb::dbInst_create $block $trunk_master clk_slice_root]
-set root_net [odb::dbNet_create $block clk_slice_root]
+set root_net [odb::dbNet_create $block clk_slice_root_clock]
 $root_net setSigType CLOCK
 [$slice_root findITerm A] connect $core_net
 [$slice_root findITerm Y] connect $root_net
@@ -361,7 +363,7 @@ while { $added < 40 } {
   }
   incr added
   set buffer [odb::dbInst_create $block $delay_master clk_slice_delay_$added]
-  set net [odb::dbNet_create $block clk_slice_delay_$added]
+  set net [odb::dbNet_create $block clk_slice_delay_${added}_clock]
   $net setSigType CLOCK
   [$slice_root findITerm A] disconnect
   [$slice_root findITerm A] connect $net

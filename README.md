@@ -38,7 +38,7 @@ the runs and their records.
 | Top setup at SS, placed | WNS no worse than -50 ps | -49.5 ps with early slice views (top-r11); -110.6 ps with the routed slice's views (top-r13) | 3c276e0, top-r11; a2940db, top-r13 | open |
 | Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top registers 570 to 837 ps at SS (placement parasitics); slice pins balanced to 1.0 ps; whole tree about 570 to 840 ps | a2940db, top-r13 | open: register tree spread |
 | Top setup and hold after the tree | met | setup -794.9 ps (SS), hold -438.7 ps (SS); hold repair stopped at its limit | top-r13 | open |
-| Top routing | no overflow, clean | global routing blocked: no access point for the slice's first connected pin (DRT-0073) | top-r13 | open: slice pins off the die edge |
+| Top routing | no overflow, clean | global routing blocked: no access point for the slice's first connected pin (DRT-0073), whatever was cleared around it | top-r13 | open: reduced case of the router's pin access next |
 | Flat timing across both levels, both modes | met | see `runs/flat-timing-estimate.rst` (placement parasitics at the top) | a2940db | open |
 | Static IR drop per rail, both levels added | at most 2% | slice alone 1.65% and 1.70%; top not analysed | slice sign-off run | open |
 | Scan shift through every chain | every chain shifts | see `runs/flat-timing-estimate.rst` | a2940db | see record |
@@ -59,8 +59,8 @@ check is looser than the requirements state, though nothing fails under it.
 The PLL's Liberty states its 4 mW and the locked limits add 4 mW more, so a
 power run may count it twice. In test mode the clock gates follow
 `test_mode`, as planned, so gated registers reload in every capture cycle.
-The slice's pins stand on its die edge, which the parent's router does not
-take for the first connected pin (`runs/top-r13-clock-tree-route.rst`).
+The parent's router refuses the slice's first connected pin, whatever was
+cleared or extended around it (`runs/top-r13-clock-tree-route.rst`).
 
 ## Layout of the repository
 
