@@ -74,7 +74,10 @@ repaired database in a session of its own, still failed on it:
 - ``pin_access -min_access_points 1``, with via-in-pin on M5 and M6, or with
   M6 as the via access layer;
 - every pin on the inner edge extended 1 um into the slice, with the M5
-  obstruction cut back by 1.2 um.
+  obstruction cut back by 1.2 um;
+- the implant-layer obstructions of the abstract removed, the abstract given
+  ``SYMMETRY X Y`` as the PLL's has, or the four mirrored slices
+  disconnected.
 
 With ``cfg_rst_n`` disconnected, the next pin in the abstract's order
 (``clk``) failed in the same way. The router refuses the first connected

@@ -39,9 +39,9 @@ the runs and their records.
 | Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top registers 570 to 837 ps at SS (placement parasitics); slice pins balanced to 1.0 ps; whole tree about 570 to 840 ps | a2940db, top-r13 | open: register tree spread |
 | Top setup and hold after the tree | met | setup -794.9 ps (SS), hold -438.7 ps (SS); hold repair stopped at its limit | top-r13 | open |
 | Top routing | no overflow, clean | global routing blocked: no access point for the slice's first connected pin (DRT-0073), whatever was cleared around it | top-r13 | open: reduced case of the router's pin access next |
-| Flat timing across both levels, both modes | met | see `runs/flat-timing-estimate.rst` (placement parasitics at the top) | a2940db | open |
+| Flat timing across both levels, both modes | met | not measured: the top is not routed, and the estimate mode keeps clocks ideal (`runs/flat-timing-estimate.rst`) | 57ef3d8 | open |
 | Static IR drop per rail, both levels added | at most 2% | slice alone 1.65% and 1.70%; top not analysed | slice sign-off run | open |
-| Scan shift through every chain | every chain shifts | see `runs/flat-timing-estimate.rst` | a2940db | see record |
+| Scan shift through every chain | every chain shifts | routed slice: 4 chains of 3,428 flops, 0 misses; top: 36 chains on its placed database (b2c9605), not on a routed top | 57ef3d8, `runs/flat-timing-estimate.rst` | open for the routed top |
 | Four-state reset simulation | no control output unknown | slice RTL and top netlist pass | 872bcf8, `make reset-sim` | closed |
 | DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass; top: not run (not routed) | slice sign-off run | open for the top |
 | Full sign-off run of each level | SIGNOFF PASS | slice: SIGNOFF OPEN, 24 passed, open ir, slack, electrical; top: not run | 7b4e08d, slice sign-off run | open |
