@@ -27,13 +27,13 @@ the runs and their records.
 | Output latency, last input beat to trailer | at most 600 cycles | 472 | 7b4e08d, slice sign-off run | closed |
 | Input latency, west port to bank of the farthest slice | at most 6 cycles | 5 | 7b4e08d, slice sign-off run | closed |
 | `LANES` | 2 to 4, nearest 27,000 cells | 3 (2 misses the output bound at 608 cycles) | 00a543f, `runs/sizing-lanes.rst` | closed |
-| Slice size | estimated 27,000 cells | 58,399 at synthesis with scan (estimate corrected), 65,943 routed | slice-r3 | corrected |
+| Slice size | estimated 27,000 cells | 58,399 in the synthesized netlist by the sign-off count (estimate corrected), 65,943 routed | slice-r3 | corrected |
 | Top size, own logic | estimated 15,000 cells | 33,770 at synthesis; 51,298 after the tree and hold repair | top-r13 | corrected |
 | Slice routing | no overflow, clean | 0 overflow; detailed routing 0 violations in 53 minutes; sign-off routing, DRC and LVS pass | ae27bd6, slice-r3; 7b4e08d, slice sign-off run | closed |
 | Slice setup and hold, SS and FF, extracted | met | setup -30.4 ps at SS (35 endpoints); hold -20.5 ps at FF (322 endpoints), -2.6 ps at TT | slice-r3, slice sign-off run | open: the routed-database ECO stopped in detailed routing |
 | Slice IR drop | 0.6% (the slice's share of 2%) | 1.65% VDD, 1.70% VSS | slice sign-off run | open: grid over the SRAM columns |
 | Slice slew | 0.32 ns | 0.475 ns on the cleaner flops' scan enable (1,095 pins) | slice sign-off run | open |
-| Slice utilization | 53% | 53.2% placed; 57.3% routed (9,724 um2 of cells and 2,107 um2 of SRAM in a 20,632 um2 core), after the clock tree and 6,868 hold buffers | slice-r1, slice-r3 | open: the routed figure is over the plan
+| Slice utilization | 53% | 53.2% placed; 57.3% routed (9,724 um2 of cells and 2,107 um2 of SRAM in a 20,632 um2 core), after the clock tree and 6,868 hold buffers | slice-r1, slice-r3 | open: the routed figure is over the plan |
 | SLVT share | at most 28% of cells | slice 1.9%, top 0% | slice-r3, top-r13 | closed |
 | Top setup at SS, placed | WNS no worse than -50 ps | -49.5 ps with early slice views (top-r11); -110.6 ps with the routed slice's views (top-r13) | 3c276e0, top-r11; a2940db, top-r13 | open |
 | Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top registers 570 to 837 ps at SS (placement parasitics); slice pins balanced to 1.0 ps; whole tree about 570 to 840 ps | a2940db, top-r13 | open: register tree spread |
