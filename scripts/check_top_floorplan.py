@@ -79,6 +79,73 @@ def check_slices(block, um):
         report("channel", 0 <= gap <= CHANNEL_UM * um, f"{name} {gap / um:.3f} um")
 
 
+def check_slice_pins(block, um):
+    """Every signal pin of each slice on a routing track of the top, and the slice's
+    obstruction on the pin's layer at least the spacing that the layer asks of a wide
+    shape away from the pin (the router's access to the pin needs both)."""
+    slices = sorted((i for i in block.getInsts() if i.getMaster().getName() == "tmc_slice"), key=slice_index)
+    if not slices:
+        report("slice pins", False, "no tmc_slice instance")
+        return
+    master = slices[0].getMaster()
+    pins = []
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if layer is None or layer.getType() != "ROUTING":
+                    continue
+                pins.append((mterm.getName(), layer, odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    report("slice pins", bool(pins), f"{len(pins)} signal pin shapes on routing layers")
+
+    # obstruction clearance, in the master's own coordinates
+    near = []
+    for name, layer, pin in pins:
+        for obs in master.getObstructions():
+            if obs.getTechLayer() is None or obs.getTechLayer().getName() != layer.getName():
+                continue
+            width = min(obs.xMax() - obs.xMin(), obs.yMax() - obs.yMin())
+            length = max(pin.xMax() - pin.xMin(), pin.yMax() - pin.yMin())
+            need = layer.getSpacing(width, length)
+            dx = max(0, obs.xMin() - pin.xMax(), pin.xMin() - obs.xMax())
+            dy = max(0, obs.yMin() - pin.yMax(), pin.yMin() - obs.yMax())
+            gap = max(dx, dy) if min(dx, dy) == 0 else (dx * dx + dy * dy) ** 0.5
+            if gap < need:
+                near.append(f"{name} {gap / um:.3f} < {need / um:.3f} um")
+                break
+    report("slice pin clearance", not near,
+           f"{len(pins) - len(near)} of {len(pins)} pins clear of the {master.getName()} obstructions"
+           + (f"; first: {near[0]}" if near else ""))
+
+    # pins on the top's tracks, across the layer's direction
+    grids = {}
+    for inst in slices:
+        transform = inst.getTransform()
+        off = []
+        for name, layer, pin in pins:
+            if layer.getName() not in grids:
+                grid = block.findTrackGrid(layer)
+                if grid is None:
+                    grids[layer.getName()] = None
+                else:
+                    vertical = layer.getDirection() == "VERTICAL"
+                    grids[layer.getName()] = (vertical, set(grid.getGridX() if vertical else grid.getGridY()))
+            if grids[layer.getName()] is None:
+                off.append(f"{name} (no {layer.getName()} tracks)")
+                continue
+            vertical, tracks = grids[layer.getName()]
+            point = odb.Point((pin.xMin() + pin.xMax()) // 2, (pin.yMin() + pin.yMax()) // 2)
+            transform.apply(point)
+            centre = point.x() if vertical else point.y()
+            if centre not in tracks:
+                off.append(f"{name} at {centre / um:.3f}")
+        report("slice pin tracks", not off,
+               f"{inst.getName()}: {len(pins) - len(off)} of {len(pins)} pins on the top's tracks"
+               + (f"; first off: {off[0]}" if off else ""))
+
+
 def check_pll(block, um):
     plls = [i for i in block.getInsts() if i.getMaster().getName() == "tmc_pll"]
     report("pll", len(plls) == 1, f"{len(plls)} instances of tmc_pll")
@@ -305,6 +372,7 @@ def main():
     block = design.getBlock()
     um = block.getDbUnitsPerMicron()
     check_slices(block, um)
+    check_slice_pins(block, um)
     pll = check_pll(block, um)
     check_pins(block, pll, um)
     check_layers(block)

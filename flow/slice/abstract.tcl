@@ -8,7 +8,12 @@ write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
 # With -bloat_occupied_layers each routing layer is obstructed over the whole
 # block, pins included, and the top's router then found no access point for
 # cfg_rst_n of any slice (DRT-0073). On the pins' layer, the obstruction
-# leaves a window of one track pitch around each pin.
+# leaves a window of two track pitches around each pin. The obstruction is a wide
+# shape, and the M5 spacing table of the technology LEF asks 0.072 um between a
+# wire and a shape wider than 0.025 um: a window of one pitch (0.048 um) left
+# every pin without an access point, even on the top's tracks. The router names
+# the instance's first connected pin in DRT-0073, whichever pin failed.
+# The top places each slice so that its pins lie on the top's M5 tracks.
 proc layer_pitch { name } {
   set layer [[ord::get_db_tech] findLayer $name]
   return [expr { [$layer getPitch] / double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
@@ -64,7 +69,7 @@ foreach line $lines {
   } elseif { $pin != "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
   } elseif { $pin != "" && $pin ni {VDD VSS}
     && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1] } {
-    set margin [layer_pitch $layer]
+    set margin [expr { 2 * [layer_pitch $layer] }]
     dict lappend windows $layer [list [expr { $x0 - $margin }] [expr { $y0 - $margin }] \
       [expr { $x1 + $margin }] [expr { $y1 + $margin }]]
   }

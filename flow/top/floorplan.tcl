@@ -11,6 +11,16 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
+proc gcd_dbu {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+proc ::tcl::mathfunc::lcm_dbu {a b} {
+  return [expr {$a / [gcd_dbu $a $b] * $b}]
+}
+
 proc masters_of {block name} {
   set found {}
   foreach inst [$block getInsts] {
@@ -62,10 +72,18 @@ place_macro -macro_name [$pll getName] -location "$pll_x $margin" -orientation R
 cut_rows -halo_width_x $keepout -halo_width_y $keepout
 
 # Slices 0 to 3 west to east in the lower row, 4 to 7 mirrored above the central channel.
+# A slice's pins are centred on its own M5 tracks, which start at the same offset as
+# the top's. So each slice stands at a multiple of the M5 pitch, and of the site, in x
+# (0.432 um): off the top's tracks the router finds no access point on its pins
+# (DRT-0073). The pitch between slices is rounded down, so no channel grows.
+set m5_pitch [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / double($dbu)}]
+set slice_grid [expr {round(lcm_dbu(round($site * $dbu), round($m5_pitch * $dbu))) / double($dbu)}]
+set slice_x0 [snap $west_strip $slice_grid]
+set slice_step [expr {floor(($slice_w + $channel) / $slice_grid + 1e-9) * $slice_grid}]
 foreach slice $slices {
   regexp {(\d+)\D*$} [$slice getName] -> index
   set column [expr {$index % 4}]
-  set x [snap [expr {$west_strip + $column * ($slice_w + $channel)}] $site]
+  set x [expr {$slice_x0 + $column * $slice_step}]
   if {$index < 4} {
     set y [snap $south_strip $row]
     set orient R0
@@ -172,7 +190,8 @@ proc shared_driver { driver group } {
 # Trunk stations halfway along each row, between slices 1 and 2 (5 and 6). The lower
 # station sits above the PLL keep-out, the upper one in the north strip.
 set station_w 60.0
-set middle [expr {$west_strip + 2 * $slice_w + 1.5 * $channel}]
+set gap [expr {$slice_step - $slice_w}]
+set middle [expr {$slice_x0 + $slice_step + $slice_w + $gap / 2}]
 add_region $block station_south [expr {$middle - $station_w / 2}] [expr {$margin + $pll_h + $keepout}] \
   [expr {$middle + $station_w / 2}] [expr {$south_strip - 1.0}] [list $::env(TOP_STATION_SOUTH)]
 add_region $block station_north [expr {$middle - $station_w / 2}] [expr {$die_h - $north_strip + 1.0}] \
@@ -180,7 +199,7 @@ add_region $block station_north [expr {$middle - $station_w / 2}] [expr {$die_h 
 
 # Ingress in the west strip beside its pins, and the merge end, filter and output
 # registers in the east strip beside theirs
-set east_edge [expr {$west_strip + 4 * $slice_w + 3 * $channel}]
+set east_edge [expr {$slice_x0 + 3 * $slice_step + $slice_w}]
 add_region $block ingress $margin $margin [expr {$west_strip - 1.0}] [expr {$die_h - $margin}] \
   [list $::env(TOP_INGRESS)]
 add_region $block east [expr {$east_edge + 1.0}] $margin [expr {$die_w - $margin}] [expr {$die_h - $margin}] \
@@ -210,9 +229,9 @@ foreach slice $slices {
 # The reset synchronizers drive every control register of the top and the slices'
 # reset pins in one cycle, so they sit in the middle of the die, where the central
 # channel meets the middle vertical channel.
-set reset_x [expr {$west_strip + 2 * $slice_w + $channel}]
+set reset_x [expr {$slice_x0 + $slice_step + $slice_w}]
 set reset_y [expr {[snap $south_strip $row] + $slice_h}]
-add_region $block reset $reset_x $reset_y [expr {$reset_x + $channel}] [expr {$reset_y + $channel}] \
+add_region $block reset $reset_x $reset_y [expr {$reset_x + $gap}] [expr {$reset_y + $channel}] \
   [list $::env(TOP_RESET_SYNC)]
 
 # Pins: data in on the west edge, candidates out on the east edge, clocking, resets and
@@ -236,5 +255,5 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2 -min_distanc
 tapcell -distance 25 -tapcell_master $::env(TOP_TAPCELL) -endcap_master $::env(TOP_TAPCELL) \
   -halo_width_x 1.0 -halo_width_y 1.0
 
-puts "die $die_w x $die_h um, slices $slice_w x $slice_h um, PLL at $pll_x"
+puts "die $die_w x $die_h um, slices $slice_w x $slice_h um from x $slice_x0 every $slice_step um (channel $gap um), PLL at $pll_x"
 write_stage

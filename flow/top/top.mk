@@ -261,7 +261,7 @@ top-check-bad:
 	  --lef $(TECH_LEF) $(call cell_lefs,LVT) tests/cases/top_floorplan_faults.lef \
 	  >$(TOP_BUILD)/reports/check_top_floorplan_bad.txt; then \
 	  echo "check_top_floorplan passed a floorplan with known faults"; exit 1; fi
-	for item in channel orientation pll_center pll_keepout pll_routing pin_side routing_layers vdda; do \
+	for item in channel orientation "slice pin clearance" "slice pin tracks" pll_center pll_keepout pll_routing pin_side routing_layers vdda; do \
 	  grep -q "^MISS $$item" $(TOP_BUILD)/reports/check_top_floorplan_bad.txt \
 	    || { echo "check_top_floorplan missed the $$item fault"; exit 1; }; done
 

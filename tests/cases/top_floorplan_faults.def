@@ -5,6 +5,9 @@ DESIGN tmc ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 130000 70000 ) ;
 
+TRACKS X 12 DO 2708 STEP 48 LAYER M5 ;
+TRACKS Y 12 DO 1458 STEP 48 LAYER M5 ;
+
 COMPONENTS 11 ;
 - u_slice_0 tmc_slice + FIXED ( 10000 15000 ) N ;
 - u_slice_1 tmc_slice + FIXED ( 42000 15000 ) N ;

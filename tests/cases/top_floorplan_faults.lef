@@ -18,6 +18,8 @@ MACRO tmc_slice
   OBS
     LAYER M1 ;
       RECT 0 0 20 20 ;
+    LAYER M5 ;
+      RECT 9.9 0 9.95 20 ;
   END
 END tmc_slice
 
