@@ -90,10 +90,15 @@ if { $misses } {
   exit 1
 }
 
-# One corner and one mode per session. The insertion delay counts from the
-# PLL output in function mode and from the test clock port in shift mode,
-# where the PLL is bypassed.
+# One corner and one mode per session, the four sessions side by side with
+# FLAT_THREADS threads each (2 unless set). The insertion delay counts from
+# the PLL output in function mode and from the test clock port in shift mode,
+# where the PLL is bypassed. A session that has not ended after FLAT_HOURS
+# hours (3 unless set) is stopped and counts as a miss.
 set clocks {func clk_core shift clk_test}
+set threads [expr {[info exists env(FLAT_THREADS)] ? $env(FLAT_THREADS) : 2}]
+set hours [expr {[info exists env(FLAT_HOURS)] ? $env(FLAT_HOURS) : 3}]
+set sessions {}
 foreach mode {func shift} {
   foreach corner {ss ff} {
     set env(LIBS) [corner_libs $corner]
@@ -107,64 +112,93 @@ foreach mode {func shift} {
     set env(CLOCK) [dict get $clocks $mode]
     set env(ESTIMATE) $estimate
     set log $out/${mode}_$corner.log
-    if { [catch {exec sta -exit -no_splash scripts/flat_timing_session.tcl >& $log}] } {
-      report 0 session "$mode $corner did not finish, see $log"
-      continue
-    }
-    set text [read [set file [open $log]]]
-    close $file
-
-    if { ![regexp -line "^slices $mode $corner (\\d+)\$" $text -> slices] } {
-      set slices 0
-    }
-    if { ![regexp -line "^annotation $mode $corner (\\d+) (\\d+) (\\d+) ?(.*)\$" $text \
-            -> unannotated partial unloaded first] } {
-      set unannotated "an unknown number of"
-      set partial "an unknown number of"
-      set unloaded "an unknown number of"
-      set first ""
-    }
-    set detail "$mode $corner, $slices slice instances, $unannotated driven nets without parasitics"
-    if { $first != "" } {
-      append detail " (first $first)"
-    }
-    report [expr {$slices == 8 && $unannotated == 0}] parasitics \
-      "$detail, $partial in part, $unloaded drivers without loads"
-
-    if { ![regexp -line "^unclocked registers $mode $corner (\\d+)\$" $text -> unclocked] } {
-      set unclocked "an unknown number of"
-    }
-    report [expr {$unclocked == 0}] clocks "$mode $corner, $unclocked registers without a clock"
-
-    foreach check {setup hold} {
-      if { ![regexp -line "^$check $mode $corner (\\S+) (\\S+)\$" $text -> wns tns] } {
-        report 0 $check "$mode $corner has no result, see $log"
-        continue
-      }
-      report [expr {$wns >= 0}] $check "$mode $corner WNS $wns ps, TNS $tns ps"
-    }
-
-    # Clock tree
-    if { $estimate } {
-      report 0 latency "$mode $corner not measured, the placed databases have no clock tree"
-      continue
-    }
-    set source $env(CLOCK)
-    regexp -line "^sources $mode $corner (.*)\$" $text -> source
-    set missing [regexp -all -line {^no arrival at } $text]
-    report [expr {$missing == 0}] latency "$mode $corner, $missing clock pins without a $env(CLOCK) arrival"
-    if { ![regexp -line "^latency $mode $corner (\\d+) (\\S+) (\\S+) (\\S+) (\\S+)\$" $text \
-            -> sinks shortest longest first last] } {
-      if { !$missing } {
-        report 0 latency "$mode $corner has no result, see $log"
-      }
-      continue
-    }
-    report [expr {$longest <= 595}] latency \
-      "$mode $corner, $sinks clock pins from $source, $shortest to $longest ps (at most 595), latest $last"
-    set skew [format %.1f [expr {$longest - $shortest}]]
-    report [expr {$skew <= 100}] skew "$mode $corner, $skew ps (at most 100), earliest $first"
+    file delete $log.rc
+    set pid [exec sh -c "sta -threads $threads -exit -no_splash scripts/flat_timing_session.tcl \
+      > $log 2>&1; echo \$? > $log.rc" &]
+    lappend sessions [list $mode $corner $log $pid]
   }
+}
+set deadline [expr {[clock seconds] + int($hours * 3600)}]
+while { 1 } {
+  set running 0
+  foreach session $sessions {
+    if { ![file exists [lindex $session 2].rc] } {
+      incr running
+    }
+  }
+  if { !$running || [clock seconds] > $deadline } {
+    break
+  }
+  after 10000
+}
+
+foreach session $sessions {
+  lassign $session mode corner log pid
+  set rc ""
+  if { [file exists $log.rc] } {
+    set rc [string trim [read [set file [open $log.rc]]]]
+    close $file
+  } else {
+    catch {exec pkill -P $pid}
+    catch {exec kill $pid}
+  }
+  if { $rc != "0" } {
+    report 0 session "$mode $corner [expr {$rc == "" ? "stopped after $hours hours" : "ended with status $rc"}], see $log"
+    continue
+  }
+  set text [read [set file [open $log]]]
+  close $file
+
+  if { ![regexp -line "^slices $mode $corner (\\d+)\$" $text -> slices] } {
+    set slices 0
+  }
+  if { ![regexp -line "^annotation $mode $corner (\\d+) (\\d+) (\\d+) ?(.*)\$" $text \
+          -> unannotated partial unloaded first] } {
+    set unannotated "an unknown number of"
+    set partial "an unknown number of"
+    set unloaded "an unknown number of"
+    set first ""
+  }
+  set detail "$mode $corner, $slices slice instances, $unannotated driven nets without parasitics"
+  if { $first != "" } {
+    append detail " (first $first)"
+  }
+  report [expr {$slices == 8 && $unannotated == 0}] parasitics \
+    "$detail, $partial in part, $unloaded drivers without loads"
+
+  if { ![regexp -line "^unclocked registers $mode $corner (\\d+)\$" $text -> unclocked] } {
+    set unclocked "an unknown number of"
+  }
+  report [expr {$unclocked == 0}] clocks "$mode $corner, $unclocked registers without a clock"
+
+  foreach check {setup hold} {
+    if { ![regexp -line "^$check $mode $corner (\\S+) (\\S+)\$" $text -> wns tns] } {
+      report 0 $check "$mode $corner has no result, see $log"
+      continue
+    }
+    report [expr {$wns >= 0}] $check "$mode $corner WNS $wns ps, TNS $tns ps"
+  }
+
+  # Clock tree
+  if { $estimate } {
+    report 0 latency "$mode $corner not measured, the placed databases have no clock tree"
+    continue
+  }
+  set source [dict get $clocks $mode]
+  regexp -line "^sources $mode $corner (.*)\$" $text -> source
+  set missing [regexp -all -line {^no arrival at } $text]
+  report [expr {$missing == 0}] latency "$mode $corner, $missing clock pins without a [dict get $clocks $mode] arrival"
+  if { ![regexp -line "^latency $mode $corner (\\d+) (\\S+) (\\S+) (\\S+) (\\S+)\$" $text \
+          -> sinks shortest longest first last] } {
+    if { !$missing } {
+      report 0 latency "$mode $corner has no result, see $log"
+    }
+    continue
+  }
+  report [expr {$longest <= 595}] latency \
+    "$mode $corner, $sinks clock pins from $source, $shortest to $longest ps (at most 595), latest $last"
+  set skew [format %.1f [expr {$longest - $shortest}]]
+  report [expr {$skew <= 100}] skew "$mode $corner, $skew ps (at most 100), earliest $first"
 }
 
 puts "FLAT TIMING [expr {$misses ? "FAIL" : "PASS"}]"
