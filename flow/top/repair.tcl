@@ -12,6 +12,23 @@ open_stage {
 # their nets but fixes no timing from them.
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_false_path -from [get_ports {test_mode scan_en}]
+# With test_mode free, the test-mode reset bypass joins rst_n to the reset of
+# every register, and function mode's 998 ps bound on rst_n then binds there
+# (run top-r13: setup -794.9 ps, and most of the repair's effort). In function
+# mode rst_n reaches only its synchronizer, and shift mode gives it 4 ns, so
+# the flow leaves the bypass out.
+set bypass_ends {}
+foreach register [all_registers] {
+  if { ![string match $::env(TOP_RESET_SYNC) [get_full_name $register]] } {
+    lappend bypass_ends $register
+  }
+}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tmc_slice"] -filter "direction == input"] {
+  if { [string match *rst_n [get_full_name $pin]] } {
+    lappend bypass_ends $pin
+  }
+}
+set_false_path -from [get_ports rst_n] -to $bypass_ends
 report_top_clock clk_core $::env(REPORTS)/4_repair_clock.txt
 
 repair_design
