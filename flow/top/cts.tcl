@@ -56,6 +56,7 @@ split_clock_gates $::env(TOP_GATE_SINKS) $::env(TOP_GATE_SPAN) $::env(TOP_CLOCK_
 # buffers in front of them. Both ports get a net of their own here, and the
 # buffers that fed them are removed. The ports are hung on the register tree
 # once it is built.
+set dbu_select [$block getDbUnitsPerMicron]
 set pll_net [[[$block findInst u_pll] findITerm clk_out] getNet]
 set select ""
 foreach iterm [$pll_net getITerms] {
@@ -63,6 +64,17 @@ foreach iterm [$pll_net getITerms] {
     set select [$iterm getInst]
   }
 }
+# The clock select beside the PLL's clock output, just clear of its keep-out.
+# Global placement had put it 170 um west of the PLL (run top-r14), and the
+# tree builder's repair then buffered the PLL's own output net, after which
+# the timer found the clock at no register.
+set pll_inst [$block findInst u_pll]
+set pin_box [[$pll_inst findITerm clk_out] getBBox]
+set select_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$select getMaster] getWidth] / 2 }]
+set select_y [expr { [[$pll_inst getBBox] yMax] + round(5.0 * $dbu_select) }]
+$select setLocation $select_x $select_y
+$select setPlacementStatus PLACED
+puts "Clock select [$select getName] placed at [$select getLocation], beside u_pll/clk_out"
 set core_net ""
 foreach iterm [$select getITerms] {
   if { [$iterm getIoType] == "OUTPUT" } {
@@ -280,6 +292,17 @@ proc register_means { } {
     } else {
       lappend free $time
     }
+  }
+  puts "registers measured: [dict size $pins], behind a clock gate: [llength $gated], free: [llength $free]"
+  if { [llength $gated] == 0 || [llength $free] == 0 } {
+    # Nothing to balance: one mean stands for both (the loop below then stops).
+    utl::warn FLW 34 "no [expr { [llength $gated] ? {free} : {gated} }] registers measured on clk_core"
+    set all [concat $gated $free]
+    if { [llength $all] == 0 } {
+      utl::error FLW 35 "no register of clk_core measured"
+    }
+    set mean [expr { [tcl::mathop::+ {*}$all] / [llength $all] }]
+    return [list $mean $mean]
   }
   return [list [expr { [tcl::mathop::+ {*}$gated] / [llength $gated] }] \
     [expr { [tcl::mathop::+ {*}$free] / [llength $free] }]]
