@@ -91,6 +91,7 @@ flat-timing-bad:
 	@mkdir -p $(CHECKS_BUILD)
 	if FLAT_TMC_NETLIST=$(FLAT_FAULTS)/tmc.v FLAT_TMC_SPEF=$(FLAT_FAULTS)/tmc.spef \
 	  FLAT_TMC_SLICE_NETLIST=$(FLAT_FAULTS)/tmc_slice.v FLAT_TMC_SLICE_SPEF=$(FLAT_FAULTS)/tmc_slice.spef \
+	  FLAT_TMC_SLICE_LEF=$(FLAT_FAULTS)/tmc_slice.lef \
 	  tclsh scripts/flat_timing.tcl --out $(CHECKS_BUILD)/bad/flat_timing > $(CHECKS_BUILD)/flat_timing_bad.txt; then \
 	  echo "flat_timing passed a design with a hold violation and skew"; exit 1; fi
 	cat $(CHECKS_BUILD)/flat_timing_bad.txt

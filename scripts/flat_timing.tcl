@@ -91,13 +91,22 @@ if { $misses } {
 }
 
 # One corner and one mode per session, the four sessions side by side with
-# FLAT_THREADS threads each (2 unless set). The insertion delay counts from
+# FLAT_THREADS threads each (2 unless set). Each session first resolves the
+# mode's constraints on the top alone in OpenROAD
+# (flat_timing_constraints.tcl), then times the flat design in sta with those. The insertion delay counts from
 # the PLL output in function mode and from the test clock port in shift mode,
 # where the PLL is bypassed. A session that has not ended after FLAT_HOURS
 # hours (3 unless set) is stopped and counts as a miss.
 set clocks {func clk_core shift clk_test}
 set threads [expr {[info exists env(FLAT_THREADS)] ? $env(FLAT_THREADS) : 2}]
 set hours [expr {[info exists env(FLAT_HOURS)] ? $env(FLAT_HOURS) : 3}]
+set slice_lef build/tmc_slice/tmc_slice.lef
+if { [info exists env(FLAT_TMC_SLICE_LEF)] } {
+  set slice_lef $env(FLAT_TMC_SLICE_LEF)
+}
+set env(LEFS) [concat $platform/lef/asap7_tech_1x_201209.lef \
+  [lmap vt {R L SL} {string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}] \
+  $platform/lef/fakeregfile_64x64.lef views/tmc_pll.lef $slice_lef]
 set sessions {}
 foreach mode {func shift} {
   foreach corner {ss ff} {
@@ -107,14 +116,18 @@ foreach mode {func shift} {
     set env(TOP_SPEF) $spef(tmc,$corner)
     set env(SLICE_SPEF) $spef(tmc_slice,$corner)
     set env(SDC) constraints/tmc_$mode.sdc
+    set env(RESOLVED_SDC) $out/${mode}_$corner.sdc
     set env(MODE) $mode
     set env(CORNER) $corner
     set env(CLOCK) [dict get $clocks $mode]
     set env(ESTIMATE) $estimate
     set log $out/${mode}_$corner.log
     file delete $log.rc
-    set pid [exec sh -c "sta -threads $threads -exit -no_splash scripts/flat_timing_session.tcl \
-      > $log 2>&1; echo \$? > $log.rc" &]
+    file delete $env(RESOLVED_SDC)
+    set pid [exec sh -c "openroad -exit -no_splash -no_init -threads $threads \
+      scripts/flat_timing_constraints.tcl > $out/${mode}_${corner}_constraints.log 2>&1 \
+      && sta -threads $threads -exit -no_splash scripts/flat_timing_session.tcl > $log 2>&1; \
+      echo \$? > $log.rc" &]
     lappend sessions [list $mode $corner $log $pid]
   }
 }

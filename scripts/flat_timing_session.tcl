@@ -52,7 +52,7 @@ puts "annotation $::env(MODE) $::env(CORNER) [llength $unannotated] $partial $un
 
 # The estimated run has no clock tree yet, so its clocks stay ideal
 set ::clock_tree_built [expr {!$::env(ESTIMATE)}]
-read_sdc $::env(SDC)
+read_sdc $::env(RESOLVED_SDC)
 
 # Every register clocked in this mode
 set unclocked 0
