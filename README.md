@@ -38,7 +38,7 @@ the runs and their records.
 | Top setup at SS, placed | WNS no worse than -50 ps | -49.5 ps with early slice views (top-r11); -110.6 ps with the routed slice's views (top-r13) | 3c276e0, top-r11; a2940db, top-r13 | open |
 | Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top registers 570 to 837 ps at SS (placement parasitics); slice pins balanced to 1.0 ps; whole tree about 570 to 840 ps | a2940db, top-r13 | open: register tree spread |
 | Top setup and hold after the tree | met | setup -794.9 ps (SS), hold -438.7 ps (SS); hold repair stopped at its limit | top-r13 | open |
-| Top routing | no overflow, clean | global routing blocked: no access point for the slice's first connected pin (DRT-0073), whatever was cleared around it | top-r13 | open: reduced case of the router's pin access next |
+| Top routing | no overflow, clean | pin access passes since the slices stand on the top's M5 tracks and the abstract clears its pins by 0.096 um (`runs/top-pin-access.rst`); global routing of top-r14 still has overflow after its first passes | 309a8a3, top-r14 | open |
 | Flat timing across both levels, both modes | met | not measured: the top is not routed, and the estimate mode keeps clocks ideal (`runs/flat-timing-estimate.rst`) | 57ef3d8 | open |
 | Static IR drop per rail, both levels added | at most 2% | slice alone 1.65% and 1.70%; top not analysed | slice sign-off run | open |
 | Scan shift through every chain | every chain shifts | routed slice: 4 chains of 3,428 flops, 0 misses; top: 36 chains on its placed database (b2c9605), not on a routed top | 57ef3d8, `runs/flat-timing-estimate.rst` | open for the routed top |
@@ -59,8 +59,10 @@ check is looser than the requirements state, though nothing fails under it.
 The PLL's Liberty states its 4 mW and the locked limits add 4 mW more, so a
 power run may count it twice. In test mode the clock gates follow
 `test_mode`, as planned, so gated registers reload in every capture cycle.
-The parent's router refuses the slice's first connected pin, whatever was
-cleared or extended around it (`runs/top-r13-clock-tree-route.rst`).
+The parent's router had refused the slice's pins (DRT-0073) because the
+slices stood off the top's M5 tracks and the abstract's obstruction came
+within 0.048 um of each pin; a reduced case found both
+(`runs/top-pin-access.rst`).
 
 ## Layout of the repository
 
