@@ -33,6 +33,9 @@ proc chain_end_x {block port} {
 
 set dbu [$block getDbUnitsPerMicron]
 set pitch [expr {round(0.192 * $dbu)}]
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_offset [lindex [$m5_grid getGridPatternX 0] 0]
+set m5_pitch [lindex [$m5_grid getGridPatternX 0] 2]
 set pll_box [[lindex [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "tmc_pll" ? $inst : [continue]}
 }] 0] getBBox]
@@ -59,7 +62,11 @@ foreach port [concat [bits scan_in $first $last] [bits scan_out $first $last]] {
       }
     }
   }
-  place_pin -pin_name $port -layer M5 -location [list [expr {($x + $width / 2.0) / $dbu}] 0] \
+  # The pin's centre on an M5 track of the top, and the pin inside the die
+  set centre [expr {$x + $width / 2}]
+  set centre [expr {$m5_offset + round(($centre - $m5_offset) / double($m5_pitch)) * $m5_pitch}]
+  place_pin -pin_name $port -layer M5 \
+    -location [list [expr {$centre / double($dbu)}] [expr {[$box dy] / 2.0 / $dbu}]] \
     -pin_size [list [expr {$width / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
   set box [[$block findBTerm $port] getBBox]
   lappend taken [list [$box xMin] [$box xMax] $port]
