@@ -195,3 +195,14 @@ placement parasitics. Area is standard-cell area without macros.
      - 0
      - 9,724
      - ``slice-r3-signoff.rst``
+   * - top-r14
+     - 70d873f
+     - tmc
+     - clock tree, repair, pin access; global routing stopped at extra iteration 14 of 50
+     - -742.3
+     - -740,635
+     - -463.2 (SS), -301.8 (FF)
+     - 1,190,158 (route without extra iterations)
+     - not run
+     - 8,352
+     - ``top-r14-global-route.rst``, ``top-pin-access.rst``

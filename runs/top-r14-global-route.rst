@@ -1,0 +1,80 @@
+top-r14: first global route of the top
+=======================================
+
+Commits 309a8a3 to 70d873f (slices on the top's M5 tracks, pin windows of
+two pitches, rst_n's bypass paths out of the flow's repair, clock select
+beside the PLL), eight threads, the routed slice's views (slice-r3).
+
+Clock tree
+----------
+
+The first attempt (top-r14b) stopped in the tree stage with ``divide by
+zero`` in the gate-tree balancing: no register had a clock arrival. Global
+placement had put the clock select (an AO21) 170 um west of the PLL, the
+tree builder's repair buffered the PLL's own output net, and the timer then
+found the clock at no register. The select now stands beside
+``u_pll/clk_out`` before the tree is built, and the balancing reports how
+many registers it measured (8,962: 5,504 behind a clock gate, 3,458 free).
+
+======================  ==============  ==============
+clock arrival, SS       top-r13         top-r14
+======================  ==============  ==============
+top registers           570 to 837 ps   554 to 906 ps
+slice clock pins        444 to 445 ps   510 to 511 ps
+======================  ==============  ==============
+
+Repair
+------
+
+With the bypass paths of rst_n left out, the worst setup path is no longer
+the reset port but the configuration logic of the ingress, spread over the
+west strip's 390 um (``u_config.shared_dirty[4]`` to ``slice_cfg_data[2]``,
+seven wire buffers of 50 to 130 ps each)::
+
+    slow  setup WNS -742.3 ps  TNS -740634.6 ps  hold WNS -463.2 ps  TNS -129653.7 ps
+    fast  setup WNS -524.4 ps  TNS  -13332.1 ps  hold WNS -301.8 ps  TNS  -52874.6 ps
+    [INFO RSZ-0032] Inserted 12039 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Global routing
+--------------
+
+Pin access now passes on every slice (3,806 access points generated on the
+macros, none missing). The stage's global route then ran its extra
+iterations for 70 minutes, about five minutes each, without reporting
+convergence, and was stopped at iteration 14 of 50. A route of the same
+database without extra iterations (``make top-congestion``, 26 s) gives the
+overflow and the picture below::
+
+    Layer   Resource   Demand    Usage   Max H / Max V / Total Overflow
+    M2       2741444  1394790   50.88%    113 /  2 / 588932
+    M3       3477392   646542   18.59%      9 / 10 /  65359
+    M4       2671072   821259   30.75%    137 /  3 / 374796
+    M5       2543287   178791    7.03%      7 /  4 /  17808
+    M6       1641333   304721   18.57%     30 /  1 / 141366
+    M7       1640929    36016    2.19%      4 /  4 /   1897
+    Total   14715457  3382119   22.98%    300 / 24 / 1190158
+
+.. image:: top-r14-congestion.png
+
+Over the slices only M7 is free, and it runs north to south, so every gcell
+there has no horizontal capacity. Of the first 20,000 overflowing gcells of
+the report, 8,629 lie over slices with horizontal overflow, 1,047 in the
+central channel and 306 in the north and south strips. The nets named most
+are the row broadcasts from the trunk stations (``row_track_data``, 256 bits,
+and ``row_stub_data``, 512 bits, each to all four slices of a row), the
+stations' own nets, and the merge chain's ``link_entry`` in the central
+channel. The trunk bands of 26 um (south) and 30 um (north) hold about 600
+horizontal tracks at the routing adjustment of 0.25, against about 1,000
+wires near each station.
+
+What follows
+------------
+
+top-r15 widens the bands to 46 um (south) and 50 um (north), from that wire
+count at half occupancy, which makes the die 430 um high. The central channel
+stays at 12 um, the requirement's limit, so its overflow (merge stages and
+the merge chain) is not addressed by this change. The scan ports that the
+placement stage moves were centred on the die edge, half outside it
+(GRT-0036 on eight pins), and off the M5 tracks; they now lie inside the die
+on a track.
