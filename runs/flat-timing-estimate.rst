@@ -35,3 +35,22 @@ session (function mode, SS) was still reading the constraints after 22
 minutes. It was stopped and gave no figures. The flat run on extracted
 parasitics needs the routed top. Flat timing is therefore not measured, and
 stands in ``signoff/pending`` under ``flat_timing``.
+
+Flat timing in two steps
+------------------------
+
+The port budgets of the SDC come from ``at_mean_arrival``, which measures
+every register's clock arrival. Over the flat design's 118,730 register
+clock pins (top-r13's netlist with the routed slice eight times) that ran
+past 30 minutes in sta and in OpenROAD alike; on the top's own 8,962 it
+takes 11 s in OpenROAD. Since commit b4c590b each session first reads the
+mode's SDC on the top alone in OpenROAD, with the slice as its abstract, as
+the top's sign-off does, and writes it with the reference pins resolved;
+sta then times the flat netlists with every SPEF against that file.
+
+A trial of the second step on top-r13's netlist (with a stand-in top SPEF)
+read the slices' parasitics in 2.5 minutes and the resolved constraints at
+once, but its first timing update had not ended after 50 minutes; with
+clock reconvergence pessimism removal turned off it was no faster. The same
+netlists with one ideal clock and no other constraint took 2.5 minutes. The
+cause is not found. The fault case still runs in 20 s and fails as listed.
