@@ -44,3 +44,19 @@ steps four threads. It ended::
     rc=0 seconds=1069
 
 The run took 17.8 minutes, inside the aim of 20.
+
+Third CI run on a fresh clone
+-----------------------------
+
+``bash .ci/run`` on a fresh clone of commit ``6ed3586``, the same way, while
+the top's flow (top-r15, global placement at eight threads) and two flat
+timing trials at two threads each loaded the machine. The floorplan check's
+fault case now holds an off-track slice pin and a near obstruction, and the
+flat timing's fault case runs in two steps. It ended::
+
+    9 passed, 0 failed
+    real 38m53s
+
+Under that load the run took 39 minutes, against the aim of 20; on a machine
+as lightly loaded as the second run's it took 17.8. It is not repeated on an
+idle machine in this record.
