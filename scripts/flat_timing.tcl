@@ -161,6 +161,14 @@ foreach session $sessions {
   }
   set text [read [set file [open $log]]]
   close $file
+  set constraints [read [set file [open $out/${mode}_${corner}_constraints.log]]]
+  close $file
+  if { [regexp -line "^forwarded clocks $mode $corner (\\d+) left out with (\\d+) constraint lines: (.*)\$" \
+          $constraints -> count lines names] } {
+    puts "LEFT OUT forwarded clocks: $mode $corner, $count ($names) with $lines constraint lines, timed by the top's sign-off"
+  } else {
+    report 0 constraints "$mode $corner: no record of the forwarded clocks, see $out/${mode}_${corner}_constraints.log"
+  }
 
   if { ![regexp -line "^slices $mode $corner (\\d+)\$" $text -> slices] } {
     set slices 0
