@@ -54,3 +54,23 @@ once, but its first timing update had not ended after 50 minutes; with
 clock reconvergence pessimism removal turned off it was no faster. The same
 netlists with one ideal clock and no other constraint took 2.5 minutes. The
 cause is not found. The fault case still runs in 20 s and fails as listed.
+
+Later trials
+------------
+
+The cause of the slow first timing update was bisected on the constraints:
+with the clocks generated on the forwarded clock ports (``clk_fwd_west``,
+``clk_fwd_east``) and the port delays that refer to them taken out, the
+same flat netlists timed in 2.3 minutes, and every one of the 118,730
+register clock pins had a clock. Since commit 04e8963 the flat session
+leaves those two clocks and their 12 constraint lines out, and says so in
+its summary; they time only the top's ports and port registers, which the
+top's sign-off covers.
+
+The first step is not solved. Reading the top's SDC in OpenROAD took 11 s
+on the top's placed database with placement parasitics (top-r13), but over
+15 minutes on the same netlist read from Verilog with a stand-in SPEF, with
+or without the slice's Liberty view. The trial of the whole script on
+top-r13's netlist was stopped there. A flat timing run therefore needs the
+routed top's own SPEF, and may still need the top's database in place of
+its netlist in the first step.
