@@ -206,3 +206,14 @@ placement parasitics. Area is standard-cell area without macros.
      - not run
      - 8,352
      - ``top-r14-global-route.rst``, ``top-pin-access.rst``
+   * - top-r15
+     - 0c4b411
+     - tmc
+     - trunk bands of 46 and 50 um; repair; global routing stopped in its extra iterations
+     - -912.8
+     - -234,089
+     - -436.2 (SS), -263.9 (FF)
+     - 1,188,072 (route without extra iterations)
+     - not run
+     - 8,062
+     - ``top-r14-global-route.rst``

@@ -78,3 +78,36 @@ the merge chain) is not addressed by this change. The scan ports that the
 placement stage moves were centred on the die edge, half outside it
 (GRT-0036 on eight pins), and off the M5 tracks; they now lie inside the die
 on a track.
+
+top-r15: wider trunk bands
+--------------------------
+
+Commit 0c4b411, with bands of 46 um (south) and 50 um (north) and the die
+430 um high. The same route without extra iterations (``make
+top-congestion``) gives::
+
+    Layer   Resource   Demand    Usage   Max H / Max V / Total Overflow
+    M2       3500662  1127334   32.20%    138 /  2 / 623838
+    M3       4442187   459488   10.34%      5 / 10 /  36687
+    M4       3404236   758580   22.28%     88 /  3 / 344599
+    M5       3255447   179265    5.51%      3 /  8 /  18241
+    M6       2084417   395035   18.95%     20 /  2 / 162741
+    M7       2096088    58207    2.78%      2 /  5 /   1966
+    Total   18783037  2977909   15.85%    256 / 30 / 1188072
+
+.. image:: top-r15-congestion.png
+
+The overflow is the same as top-r14's (1,188,072 against 1,190,158), so the
+bands' width was not the cause. Of the first 20,000 overflowing gcells, the
+horizontal overflow over the slices is split evenly between the slices'
+inner parts (16,534) and their outer 5 um (21,382), and the row broadcasts
+(``row_track_data``, ``row_stub_data``) are still the nets named most
+there, although every input pin of a slice lies on the edge that faces its
+band. The central channel's horizontal overflow grew to 35,777 over 1,273
+gcells. The cause of the spill is not found; the next step is to read the
+route of one broadcast net and the capacity of the gcells along the band.
+The bands went back to 26 and 30 um.
+
+After repair, top-r15 had setup -912.8 ps at SS (a merge stage's FIFO read
+pointer into its output FIFO) and hold -436.2 ps, with 11,832 hold buffers
+(RSZ-0060). Its global route stage was stopped in its extra iterations.
