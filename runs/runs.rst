@@ -202,7 +202,7 @@ placement parasitics. Area is standard-cell area without macros.
      - -742.3
      - -740,635
      - -463.2 (SS), -301.8 (FF)
-     - 1,190,158 (route without extra iterations)
+     - 1,190,158 (first pass only; final not reached)
      - not run
      - 8,352
      - ``top-r14-global-route.rst``, ``top-pin-access.rst``
@@ -213,7 +213,7 @@ placement parasitics. Area is standard-cell area without macros.
      - -912.8
      - -234,089
      - -436.2 (SS), -263.9 (FF)
-     - 1,188,072 (route without extra iterations)
+     - 1,188,072 (first pass only; final not reached)
      - not run
      - 8,062
      - ``top-r14-global-route.rst``

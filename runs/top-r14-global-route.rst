@@ -58,7 +58,8 @@ overflow and the picture below::
 .. image:: top-r14-congestion.png
 
 Over the slices only M7 is free, and it runs north to south, so every gcell
-there has no horizontal capacity. Of the first 20,000 overflowing gcells of
+there has no horizontal capacity. (These are the first pass's figures; see
+top-r15 below for what they do and do not show.) Of the first 20,000 overflowing gcells of
 the report, 8,629 lie over slices with horizontal overflow, 1,047 in the
 central channel and 306 in the north and south strips. The nets named most
 are the row broadcasts from the trunk stations (``row_track_data``, 256 bits,
@@ -72,7 +73,8 @@ What follows
 ------------
 
 top-r15 widens the bands to 46 um (south) and 50 um (north), from that wire
-count at half occupancy, which makes the die 430 um high. The central channel
+count at half occupancy, which makes the die 430 um high (see below for why
+the route without extra iterations could not judge this). The central channel
 stays at 12 um, the requirement's limit, so its overflow (merge stages and
 the merge chain) is not addressed by this change. The scan ports that the
 placement stage moves were centred on the die edge, half outside it
@@ -97,16 +99,17 @@ top-congestion``) gives::
 
 .. image:: top-r15-congestion.png
 
-The overflow is the same as top-r14's (1,188,072 against 1,190,158), so the
-bands' width was not the cause. Of the first 20,000 overflowing gcells, the
-horizontal overflow over the slices is split evenly between the slices'
-inner parts (16,534) and their outer 5 um (21,382), and the row broadcasts
-(``row_track_data``, ``row_stub_data``) are still the nets named most
-there, although every input pin of a slice lies on the edge that faces its
-band. The central channel's horizontal overflow grew to 35,777 over 1,273
-gcells. The cause of the spill is not found; the next step is to read the
-route of one broadcast net and the capacity of the gcells along the band.
-The bands went back to 26 and 30 um.
+The overflow is the same as top-r14's (1,188,072 against 1,190,158). That
+comparison does not judge the bands, though. The route guides of the first
+pass (``row_track_data[0]`` of top-r14) run east and west at 61 to 67 um,
+inside the lower slices, whose edge is at 59.13 um, on M2 and M4, where the
+abstract blocks every track. The first pass lays its patterns across the
+slices and leaves the moves to the extra iterations, so the overflow without
+them counts those crossings, not the lack of room in the bands. The figures
+of both runs without extra iterations therefore overstate the final
+overflow by an unknown amount, and the stage's own result, after its extra
+iterations, was not reached in either run (about five minutes an iteration).
+The wider bands stay, on the strength of the wire count alone.
 
 After repair, top-r15 had setup -912.8 ps at SS (a merge stage's FIFO read
 pointer into its output FIFO) and hold -436.2 ps, with 11,832 hold buffers

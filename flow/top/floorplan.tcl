@@ -44,17 +44,18 @@ if {[llength $slices] != 8} {
 
 # Strips around the slice array. The west strip carries both trunks away from the port
 # registers, about 450 wires each way on M5 and M7 at half occupancy, so 25 um plus the
-# port logic. The south strip holds the PLL, its keep-out and the lower trunk band above it
-# (450 wires on M4 and M6 at half occupancy, 25 um), and the north strip the upper trunk
-# band alone. Bands of 46 and 50 um left the global route's overflow as it was (top-r15),
-# so the narrower bands stand. The east strip holds the row merge, duplicate filter and
-# output registers.
+# port logic. The south strip holds the PLL, its keep-out and the lower trunk band above it,
+# and the north strip the upper trunk band alone. Each band carries the routed streams
+# to its station and the row's broadcast from it, about 1,000 wires near the station
+# (160 track and 512 stub bits to the slices, top-r14). On M2, M4 and M6 at the routing
+# adjustment of 0.25 that is 46 tracks a micron, so about 46 um at half occupancy. The
+# east strip holds the row merge, duplicate filter and output registers.
 set channel 12.0
 set keepout 4.0
-set trunk_band 26.0
+set trunk_band 46.0
 set west_strip 40.0
 set east_strip 32.0
-set north_strip 30.0
+set north_strip 50.0
 set margin 1.08
 set south_strip [expr {$margin + $pll_h + $keepout + $trunk_band}]
 

@@ -14,8 +14,8 @@ filter, the clock and reset unit and the PLL as a black box.
 The design is not signed off yet. The slice is routed to GDS and its full
 sign-off run ends SIGNOFF OPEN with three open checks. The top is placed,
 clock-tree built and repaired, and the router reaches every slice pin, but
-its global routing overflows where the trunk bands spill over the slices
-and in the central channel (see the table). The table gives what
+its global routing had not removed the overflow of its first pass when it
+was stopped (see the table). The table gives what
 is measured, with the commit and run of each figure; `runs/runs.rst` lists
 the runs and their records.
 
@@ -39,7 +39,7 @@ the runs and their records.
 | Top setup at SS, placed | WNS no worse than -50 ps | -49.5 ps with early slice views (top-r11); -110.6 ps with the routed slice's views (top-r13) | 3c276e0, top-r11; a2940db, top-r13 | open |
 | Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top registers 554 to 906 ps at SS (placement parasitics); slice pins balanced to 1.0 ps | 70d873f, top-r14 (570 to 837 ps in top-r13) | open: register tree spread |
 | Top setup and hold after the tree | met | setup -742.3 ps (SS, the ingress's configuration logic spread along the west strip), hold -463.2 ps (SS); hold repair stopped at its limit of 12,039 buffers | 70d873f, top-r14 | open |
-| Top routing | no overflow, clean | pin access passes since the slices stand on the top's M5 tracks and the abstract clears its pins by 0.096 um (`runs/top-pin-access.rst`); global routing overflows by 1,190,158 (top-r14) and 1,188,072 with wider trunk bands (top-r15), mostly over the slices and in the central channel | 70d873f, top-r14; 0c4b411, top-r15 | open: cause of the spill over the slices not found |
+| Top routing | no overflow, clean | pin access passes since the slices stand on the top's M5 tracks and the abstract clears its pins by 0.096 um (`runs/top-pin-access.rst`); the first pass of global routing leaves 1,190,158 overflow (top-r14) and 1,188,072 with wider trunk bands (top-r15), mostly where it lays routes across the slices; the extra iterations ran about five minutes each and were stopped before they ended, so the final overflow is not known | 70d873f, top-r14; 0c4b411, top-r15 | open |
 | Flat timing across both levels, both modes | met | not measured: the top is not routed. On trial netlists the flat session times in 2.3 minutes once the forwarded clocks are left out; resolving the port budgets from the top's Verilog netlist is still slow (`runs/flat-timing-estimate.rst`) | 04e8963 | open |
 | Static IR drop per rail, both levels added | at most 2% | slice alone 1.65% and 1.70%; top not analysed | slice sign-off run | open |
 | Scan shift through every chain | every chain shifts | routed slice: 4 chains of 3,428 flops, 0 misses; top: 36 chains on its placed database (b2c9605), not on a routed top | 57ef3d8, `runs/flat-timing-estimate.rst` | open for the routed top |
