@@ -111,6 +111,9 @@ overflow by an unknown amount, and the stage's own result, after its extra
 iterations, was not reached in either run (about five minutes an iteration).
 The wider bands stay, on the strength of the wire count alone.
 
+The scan ports that the placement stage moves now lie inside the die: the
+route of top-r15 gives no GRT-0036 warning, against eight in top-r14.
+
 After repair, top-r15 had setup -912.8 ps at SS (a merge stage's FIFO read
 pointer into its output FIFO) and hold -436.2 ps, with 11,832 hold buffers
 (RSZ-0060). Its global route stage was stopped in its extra iterations.
