@@ -23,6 +23,11 @@ top registers           570 to 837 ps   554 to 906 ps
 slice clock pins        444 to 445 ps   510 to 511 ps
 ======================  ==============  ==============
 
+A trial of the tree builder without level balancing and with sink clusters
+of up to 20 registers and 60 um, on top-r13's placement, gave 593 to 853 ps
+at the registers (top-r13: 570 to 837 ps), so it was not taken into the
+flow.
+
 Repair
 ------
 
