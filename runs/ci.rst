@@ -60,3 +60,16 @@ flat timing's fault case runs in two steps. It ended::
 Under that load the run took 39 minutes, against the aim of 20; on a machine
 as lightly loaded as the second run's it took 17.8. It is not repeated on an
 idle machine in this record.
+
+Fourth CI run on a fresh clone
+------------------------------
+
+``bash .ci/run`` on a fresh clone of commit ``5df17ae``, the same way, with
+one global route trial at four threads beside it. It ended::
+
+    9 passed, 0 failed
+    real 19m30s
+    rc=0
+
+The run took 19.5 minutes, inside the aim of 20. The commits after it change
+the top's floorplan sizes and the records only, which CI does not exercise.
