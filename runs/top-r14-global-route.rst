@@ -116,6 +116,11 @@ overflow by an unknown amount, and the stage's own result, after its extra
 iterations, was not reached in either run (about five minutes an iteration).
 The wider bands stay, on the strength of the wire count alone.
 
+A route of top-r15's database with six extra iterations and congestion
+allowed was tried to see the trend. After each round of six it dropped the
+non-default rule of one more clock net (GRT-0273) and began again, and it
+was stopped after 50 minutes and 30 extra iterations, with no figures.
+
 The scan ports that the placement stage moves now lie inside the die: the
 route of top-r15 gives no GRT-0036 warning, against eight in top-r14.
 
