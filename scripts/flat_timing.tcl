@@ -56,6 +56,7 @@ foreach {level folder} $levels {
       continue
     }
     set env(DATABASE) $database
+    set databases($level) $database
     set env(NETLIST) $netlist($level)
     set env(SPEF) $spef($level,ss)
     set env(PLATFORM_DIR) $platform
@@ -66,6 +67,7 @@ foreach {level folder} $levels {
     }
   } else {
     set netlist($level) $folder/6_final.v
+    set databases($level) $folder/6_final.odb
     foreach corner {ss ff} {
       set spef($level,$corner) $folder/6_final_[string toupper $corner].spef
     }
@@ -75,12 +77,13 @@ foreach {level folder} $levels {
   set name [string toupper $level]
   if { [info exists env(FLAT_${name}_NETLIST)] } {
     set netlist($level) $env(FLAT_${name}_NETLIST)
+    unset -nocomplain databases($level)
     foreach corner {ss ff} {
       set spef($level,$corner) $env(FLAT_${name}_SPEF)
     }
   }
 }
-foreach {key name} [concat [array get netlist] [array get spef]] {
+foreach {key name} [concat [array get netlist] [array get spef] [array get databases]] {
   if { ![file exists $name] } {
     report 0 inputs "$name is missing"
   }
@@ -112,6 +115,9 @@ foreach mode {func shift} {
   foreach corner {ss ff} {
     set env(LIBS) [corner_libs $corner]
     set env(TOP_NETLIST) $netlist(tmc)
+    if { [info exists databases(tmc)] } {
+      set env(TOP_DB) $databases(tmc)
+    }
     set env(SLICE_NETLIST) $netlist(tmc_slice)
     set env(TOP_SPEF) $spef(tmc,$corner)
     set env(SLICE_SPEF) $spef(tmc_slice,$corner)

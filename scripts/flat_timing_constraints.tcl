@@ -8,14 +8,21 @@
 # here on the top alone (the slice as its abstract, without timing) and
 # writes them out with each reference pin resolved, for the flat session.
 
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
+# The top comes from its database where there is one. From the Verilog
+# netlist of top-r15's repaired database, with the same SPEF, reading the SDC
+# had not ended after 6 minutes, and from the database it took 25 s.
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(TOP_NETLIST)
-link_design tmc
+if { [info exists ::env(TOP_DB)] } {
+  read_db $::env(TOP_DB)
+} else {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(TOP_NETLIST)
+  link_design tmc
+}
 read_spef $::env(TOP_SPEF)
 set ::clock_tree_built [expr {!$::env(ESTIMATE)}]
 read_sdc $::env(SDC)
