@@ -6,8 +6,8 @@ Slice ports
 
 Every port of ``tmc_slice`` is registered at both levels. Inputs leave a trunk
 station register at the top and land in the slice's port registers. Outputs
-leave the slice's result registers and land in the merge stage registers in
-the central channel. Each such path has one core clock period less the setup
+leave the slice's result registers and land in the merge stage registers
+beside the slice. Each such path has one core clock period less the setup
 uncertainty, 998 - 30 = 968 ps, and the budget splits it between the two
 levels. A port delay is the top's share, counted from the mean clock arrival
 at the slice's registers. The slice keeps the rest, 968 - 600 = 368 ps, for its
@@ -64,9 +64,9 @@ side an input needs a buffer, a short wire to its port register and about 20 ps
 of setup, roughly 60 ps of the 368. The rest is margin for hold buffers and the
 same skew.
 
-Outputs are easier for the top. A merge stage stands beside its slice in the
-12 um channel, so a result crosses at most about 60 um of channel wire and the
-stage's two-way select before its register, about 70 ps. The slice needs about
+Outputs are easier for the top. A merge stage stands in the vertical channel
+east of its slice, so a result crosses at most about 150 um of channel wire
+and the stage's two-way select before its register, about 130 ps. The slice needs about
 120 ps of its 368 for clock to output, an output buffer and the wire to its pin.
 We give outputs the same 600 ps as inputs, so one rule covers every slice port.
 

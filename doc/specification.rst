@@ -216,8 +216,10 @@ slice in six cycles: west port register, route decision, trunk station, slice
 port register, writer, bank write edge. No queue lies on this path, so the
 bound holds for every legal beat.
 
-Results leave each slice on its inner edge into a merge chain in the central
-channel, one chain per row, with one stage at each slice. A stage passes
+Results leave each slice on its inner edge into a merge chain, one chain per
+row, with one stage at each slice. A stage stands in the vertical channel east
+of its slice, and the stages of slices 3 and 7 in the east strip, so the
+central channel carries only the results and the links between stages. A stage passes
 everything from upstream until upstream's end marker and then its own slice's
 entries until its own end marker, and it switches source without an idle cycle.
 It adds its slice's counts to the end marker that it passes on. At the east end
@@ -351,7 +353,7 @@ clock pins on its inner edge, facing the central channel.
     +------+ +------+ +------+ +------+
     |  4   | |  5   | |  6   | |  7   |   MX
     +------+ +------+ +------+ +------+
-    central channel (12 um): merge chains, clock trunk        east strip:
+    central channel (12 um): results, merge links, clock trunk  east strip:
     +------+ +------+ +------+ +------+                       row merge,
     |  0   | |  1   | |  2   | |  3   |   R0                  duplicate filter,
     +------+ +------+ +------+ +------+                       output registers

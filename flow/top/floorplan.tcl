@@ -171,6 +171,50 @@ proc add_fanin_cones { group } {
   puts "region [$group getName]: $added cells of logic joined"
 }
 
+# Logic whose every input comes from the group joins it, through the fan-out
+# of the group's cells, up to the next register, macro or port.
+proc add_fanout_logic { group } {
+  set queue [$group getInsts]
+  set added 0
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getIoType] != "OUTPUT" || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set sink [$load getInst]
+        set master [$sink getMaster]
+        if { [$load getIoType] != "INPUT" || [$master isBlock] || [$master isSequential]
+          || [$sink getGroup] != "NULL" || ![driven_by_group $sink $group] } {
+          continue
+        }
+        $group addInst $sink
+        lappend queue $sink
+        incr added
+      }
+    }
+  }
+  puts "region [$group getName]: $added cells of output logic joined"
+}
+
+proc driven_by_group { inst group } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getIoType] != "INPUT" || [$iterm getNet] == "NULL" || [[$iterm getNet] isSpecial] } {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if { [$driver getIoType] == "OUTPUT" && [[$driver getInst] getGroup] != $group } {
+        return 0
+      }
+    }
+    if { [llength [[$iterm getNet] getBTerms]] > 0 } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Logic that also feeds registers or cells of another unit, such as the reset
 # and test control fan-out, stays out of the region.
 proc shared_driver { driver group } {
@@ -206,27 +250,37 @@ set east_edge [expr {$slice_x0 + 3 * $slice_step + $slice_w}]
 add_region $block ingress $margin $margin [expr {$west_strip - 1.0}] [expr {$die_h - $margin}] \
   [list $::env(TOP_INGRESS)]
 add_region $block east [expr {$east_edge + 1.0}] $margin [expr {$die_w - $margin}] [expr {$die_h - $margin}] \
-  [list $::env(TOP_EAST)]
+  [list $::env(TOP_EAST) [format $::env(TOP_MERGE) 3] [format $::env(TOP_MERGE) 7]]
 
-# Each merge stage in the central channel along its slice's inner edge, the lower
-# row's in the channel's lower half and the upper row's in its upper half. Without
-# these, global placement spread a stage's 700 cells over the whole south strip and
+# Each merge stage stands in the vertical channel east of its slice, in its own row,
+# and the stages of the two east slices join the east strip. The central channel then
+# carries only wire: each row's results to their stage and its link to the next, about
+# 190 wires a row. With the stages' FIFOs in the channel itself, the first global route
+# found twice the channel's horizontal capacity in use (run top-r15). Without any
+# region, global placement spread a stage's 700 cells over the whole south strip and
 # its request loop took 1.6 ns of wire (run top-r7).
-set channel_bottom [expr {[snap $south_strip $row] + $slice_h}]
 foreach slice $slices {
   regexp {(\d+)\D*$} [$slice getName] -> index
-  set box [$slice getBBox]
-  set x0 [expr {[$box xMin] / double($dbu)}]
-  set x1 [expr {[$box xMax] / double($dbu)}]
-  if {$index < 4} {
-    set y0 $channel_bottom
-    set y1 [expr {$channel_bottom + $channel / 2}]
-  } else {
-    set y0 [expr {$channel_bottom + $channel / 2}]
-    set y1 [expr {$channel_bottom + $channel}]
+  if {$index % 4 == 3} {
+    continue
   }
-  add_region $block merge_$index $x0 $y0 $x1 $y1 [list [format $::env(TOP_MERGE) $index]]
-  add_fanin_cones [$block findGroup merge_$index]
+  set box [$slice getBBox]
+  set x0 [expr {[$box xMax] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  add_region $block merge_$index $x0 $y0 [expr {$x0 + $gap}] $y1 [list [format $::env(TOP_MERGE) $index]]
+  lappend merge_groups [$block findGroup merge_$index]
+}
+lappend merge_groups [$block findGroup east]
+
+# A stage's output FIFO read mux has only the stage's own flops as inputs, but
+# its one load is the next stage. It joins its own stage first, so that the link
+# between stages carries one entry and not both.
+foreach group $merge_groups {
+  add_fanout_logic $group
+}
+foreach group $merge_groups {
+  add_fanin_cones $group
 }
 
 # The reset synchronizers drive every control register of the top and the slices'
