@@ -64,9 +64,12 @@ side an input needs a buffer, a short wire to its port register and about 20 ps
 of setup, roughly 60 ps of the 368. The rest is margin for hold buffers and the
 same skew.
 
-Outputs are easier for the top. A merge stage stands in the vertical channel
-east of its slice, so a result crosses at most about 150 um of channel wire
-and the stage's two-way select before its register, about 130 ps. The slice needs about
+Outputs take more of the top's share than the wire alone suggests. A merge
+stage stands in the vertical channel east of its slice, so a result crosses up
+to about 175 um of channel wire. ``res_data`` lands straight in a FIFO entry,
+but ``res_valid`` runs through the FIFO's count logic. On top-r16's placement
+(ideal clocks, placement parasitics) that path took 470 ps of the 600, which
+leaves 130 ps for the 100 ps skew target. The slice needs about
 120 ps of its 368 for clock to output, an output buffer and the wire to its pin.
 We give outputs the same 600 ps as inputs, so one rule covers every slice port.
 

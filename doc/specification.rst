@@ -218,8 +218,10 @@ bound holds for every legal beat.
 
 Results leave each slice on its inner edge into a merge chain, one chain per
 row, with one stage at each slice. A stage stands in the vertical channel east
-of its slice, and the stages of slices 3 and 7 in the east strip, so the
-central channel carries only the results and the links between stages. A stage passes
+of its slice, and the stages of slices 3 and 7 in the east strip. The central
+channel then holds no stage logic, only wire (results, the links between
+stages, the slices' clock and reset, scan hops and a few ingress nets to the
+east strip) and the reset synchronizers. A stage passes
 everything from upstream until upstream's end marker and then its own slice's
 entries until its own end marker, and it switches source without an idle cycle.
 It adds its slice's counts to the end marker that it passes on. At the east end
@@ -370,7 +372,9 @@ with their pins facing inward (the west column mirrored), the track buffer sits
 near the input edge, and the lanes and the cleaner fill the middle, with the
 claim table in one placement region.
 
-Vertical channels between slices and the central channel are 12 um. The die
+Channels are at most 12 um. A vertical channel between slices is 11.664 um,
+because each slice stands on the top's M5 track grid (a multiple of 0.432 um),
+and the central channel is 11.88 um, a whole number of rows. The die
 is the four slices and three channels wide plus a west strip (port registers
 and route decision, about 40 um) and an east strip (merge end, filter and
 output registers, about 32 um). It is the two rows and the central channel high

@@ -23,7 +23,11 @@ export SYNTH_ARGS = -noabc
 # Units that placement holds in a region of their own stay modules, so that
 # every cell of theirs keeps the instance prefix and joins the region. Scan
 # finds the synchronizer stages by name. The slang front end names each
-# module instance apart, after its path.
+# module instance apart, after its path. A merge stage stays a module also so
+# that its output FIFO's read mux stays whole: flattened, its last level merged
+# into the next stage's select, and the link between stages carried both
+# entries, 188 wires in place of 96.
 export SYNTH_KEEP_MODULES = tmc_sync$$tmc.u_clock_reset.u_sync_warm \
                             tmc_ingress$$tmc.u_ingress tmc_east$$tmc.u_east \
-                            tmc_trunk$$tmc.u_trunk_south tmc_trunk$$tmc.u_trunk_north
+                            tmc_trunk$$tmc.u_trunk_south tmc_trunk$$tmc.u_trunk_north \
+                            $(foreach stage,0 1 2 3 4 5 6 7,tmc_merge$$tmc.u_merge_$(stage))

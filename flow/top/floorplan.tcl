@@ -254,9 +254,10 @@ add_region $block east [expr {$east_edge + 1.0}] $margin [expr {$die_w - $margin
 
 # Each merge stage stands in the vertical channel east of its slice, in its own row,
 # and the stages of the two east slices join the east strip. The central channel then
-# carries only wire: each row's results to their stage and its link to the next, about
-# 190 wires a row. With the stages' FIFOs in the channel itself, the first global route
-# found twice the channel's horizontal capacity in use (run top-r15). Without any
+# holds wire alone: each row's results to their stage and its link to the next, about
+# 200 wires a row, with each stage kept a module in synthesis. With the stages' FIFOs in
+# the channel itself, the first global route found twice the channel's horizontal
+# capacity in use (run top-r15). Without any
 # region, global placement spread a stage's 700 cells over the whole south strip and
 # its request loop took 1.6 ns of wire (run top-r7).
 foreach slice $slices {
@@ -273,9 +274,8 @@ foreach slice $slices {
 }
 lappend merge_groups [$block findGroup east]
 
-# A stage's output FIFO read mux has only the stage's own flops as inputs, but
-# its one load is the next stage. It joins its own stage first, so that the link
-# between stages carries one entry and not both.
+# Glue logic fed by one stage alone joins that stage before the next stage
+# gathers its fan-in, so that it stays at the sending end of a link.
 foreach group $merge_groups {
   add_fanout_logic $group
 }
