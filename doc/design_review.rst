@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers who had no
+The plan was reviewed three times against the requirements by reviewers who had no
 part in it. Each row below is a fault that was shown with a concrete case,
 the change made to the specification, and the bench run or flow result that
 covers it. Bench runs are named by their ``+test`` plusarg.
@@ -89,3 +89,44 @@ Second review
      - medium
      - The warm reset is synchronized in both directions and applied synchronously everywhere. Only the cold reset, when the clock may stop, clears the output controls asynchronously.
      - ``warm_reset`` checks the output edge timing at the ports; the crossings check of sign-off holds the reset structure.
+
+Third review: merge stages in the vertical channels
+---------------------------------------------------
+
+The merge stages moved out of the central channel, where the first global
+route of the top found twice the channel's horizontal capacity in use
+(top-r15). The review worked the move through on the placed top of run
+top-r16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Synthesis merged the last level of a stage's output FIFO read mux into the next stage's select, so the link between stages carried both entries, 181 to 190 nets a hop where the plan counts 96.
+     - high
+     - Each merge stage stays a module in synthesis, so its read mux stays whole.
+     - Nets between regions on top-r17's floorplan: 98 a hop.
+   * - With two wires a bit on each link, about 600 wires cross the central channel over slices 2 and 6 against 509 tracks at the routing adjustment of 0.25 (118%).
+     - high
+     - The same change brings the count to about 426 (84%).
+     - First-pass routing use of the central channel on top-r17's placement, and top-r17's global route.
+   * - The link from stage 2's read pointer through the next stage's end-marker adder to its output FIFO misses by 72 ps with ideal clocks (199 um of wire).
+     - medium
+     - None in the plan. The flow's repair buffers and sizes the link.
+     - top-r17's repair and routed timing.
+   * - The warm reset reaches the stages' control registers through test-mode bypass gates placed up to 1,100 um apart, -620 ps at placement.
+     - medium
+     - None in the plan. The flow's repair buffers the reset nets.
+     - top-r17's repair and routed timing.
+   * - The budgets said a result takes about 130 ps of the top's 600 ps. ``res_valid`` runs through the FIFO's count logic and took 470 ps.
+     - low
+     - Budget text corrected. The 600 ps budget holds.
+     - The top's sign-off port timing.
+   * - The specification gave 12 um for every channel and said the central channel carries only results and links.
+     - low
+     - Channel widths (11.664 and 11.88 um) and the channel's contents corrected.
+     - ``check_top_floorplan.py`` channel check.
