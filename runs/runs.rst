@@ -217,3 +217,25 @@ placement parasitics. Area is standard-cell area without macros.
      - not run
      - 8,062
      - ``top-r14-global-route.rst``
+   * - top-r16
+     - 212e609
+     - tmc
+     - merge stages in the vertical channels; placement; stopped in repair after the review found two-wire links
+     - -177.0 (placed, ideal clocks)
+     - -125,296
+     - not run
+     - 907,242 (first pass on the global placement)
+     - not run
+     - 5,963
+     - ``top-r16-r17-merge-stages.rst``
+   * - top-r17
+     - 306e537
+     - tmc
+     - merge stages kept as modules; clock tree, repair; global routing with 100 extra iterations
+     - -299.8
+     - -131,995
+     - -320.4 (SS), -251.6 (FF)
+     - 804,865 (first pass on the global placement)
+     - not run
+     - 7,115
+     - ``top-r16-r17-merge-stages.rst``
