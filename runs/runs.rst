@@ -221,12 +221,12 @@ placement parasitics. Area is standard-cell area without macros.
      - 212e609
      - tmc
      - merge stages in the vertical channels; placement; stopped in repair after the review found two-wire links
-     - -177.0 (placed, ideal clocks)
-     - -125,296
+     - -632.4 (placed, ideal clocks)
+     - -733,396
      - not run
      - 907,242 (first pass on the global placement)
      - not run
-     - 5,963
+     - 5,908
      - ``top-r16-r17-merge-stages.rst``
    * - top-r17
      - 306e537
