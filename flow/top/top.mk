@@ -203,13 +203,30 @@ $(TOP_STAMPS)/repair.hash: $(TOP_BUILD)/4_cts.odb FORCE
 $(TOP_BUILD)/4_repair.odb: $(TOP_STAMPS)/repair.hash
 	$(call top_stage,$(TOP_BUILD)/4_cts.odb,$(TOP_FLOW)/repair.tcl,slow fast)
 
+# Routing view: the slices' M6 obstruction becomes the top's own, so that the
+# global router keeps M7 over the slices (route_view_export.tcl)
+TOP_ROUTE_LEF := $(TOP_BUILD)/tmc_slice_route.lef
+
+$(TOP_STAMPS)/route_view.hash: $(TOP_BUILD)/4_repair.odb FORCE
+	@$(HASH) $@ "$(TOP_PNR_SETTINGS)" $(TOP_BUILD)/4_repair.odb $(TOP_VIEWS) \
+	  $(TOP_FLOW)/route_view_export.tcl $(TOP_FLOW)/route_view_import.tcl $(TOP_COMMON_TCL)
+
+$(TOP_BUILD)/5_route_view.odb: $(TOP_STAMPS)/route_view.hash
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) SLICE_LEF=$(TOP_SLICE_LEF) ROUTE_LEF=$(TOP_ROUTE_LEF) INPUT=$(TOP_BUILD)/4_repair.odb \
+	  OUTPUT=$(TOP_BUILD)/5_route_view.def openroad -exit -no_splash -no_init -threads $(TOP_THREADS) \
+	  -log $(TOP_BUILD)/logs/5_route_view_export.log $(TOP_FLOW)/route_view_export.tcl
+	$(TOP_ENV) MACRO_LEFS="$(TOP_ROUTE_LEF) $(TOP_PLL_LEF) $(SRAM_LEF)" INPUT=$(TOP_BUILD)/5_route_view.def \
+	  OUTPUT=$@ openroad -exit -no_splash -no_init -threads $(TOP_THREADS) \
+	  -log $(TOP_BUILD)/logs/5_route_view_import.log $(TOP_FLOW)/route_view_import.tcl
+
 # Global route
-$(TOP_STAMPS)/global_route.hash: $(TOP_BUILD)/4_repair.odb FORCE
-	@$(HASH) $@ "$(TOP_ROUTE_SETTINGS) $(TOP_PNR_SETTINGS)" $(TOP_BUILD)/4_repair.odb $(TOP_SDC) \
+$(TOP_STAMPS)/global_route.hash: $(TOP_BUILD)/5_route_view.odb FORCE
+	@$(HASH) $@ "$(TOP_ROUTE_SETTINGS) $(TOP_PNR_SETTINGS)" $(TOP_BUILD)/5_route_view.odb $(TOP_SDC) \
 	  $(TOP_VIEWS) $(TOP_FLOW)/global_route.tcl $(TOP_STAGE_TCL)
 
 $(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/global_route.hash
-	$(call top_stage,$(TOP_BUILD)/4_repair.odb,$(TOP_FLOW)/global_route.tcl,slow fast)
+	$(call top_stage,$(TOP_BUILD)/5_route_view.odb,$(TOP_FLOW)/global_route.tcl,slow fast)
 
 # Detailed route
 $(TOP_STAMPS)/route.hash: $(TOP_BUILD)/5_global_route.odb FORCE
