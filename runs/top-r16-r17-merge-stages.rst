@@ -95,3 +95,59 @@ the same nets. The register tree's 310 ps spread is geographic: the north
 trunk's registers are the latest (645 to 774 ps) and the south trunk's and
 the east strip's the earliest (464 to 621 ps), so hold repair still reaches
 its buffer limit. The tree is the next work on timing.
+
+Global routing of top-r17
+-------------------------
+
+FastRoute's extra iterations on top-r17's repaired top went on as before:
+the sixth had begun 12 minutes after the first, and it had not ended 20
+minutes later. The first pass laid its routes along the slice edges, where
+the slices' input pins stand (433 on each slice's outer edge), and across the
+slices between merge stages.
+
+The heat map of the first pass also showed M7 at full use over every
+slice, though the slice routes only to M6. With the abstract's M6
+obstruction the global router blocks M7 over the macro too. Taking that
+obstruction out of the abstract gives M7 its full capacity, and without any
+M6 obstruction the slices would be open on M6 as well, which they are not::
+
+    abstract              M6 resources   M7 resources
+    as written            3,075,427      3,103,946
+    without M6 OBS        4,736,933      7,162,358
+    without M6 OBS, M6    3,045,069      7,162,358
+    top-level blockage
+
+Since commit 8ed399e a routing view stage (``route_view_export.tcl``,
+``route_view_import.tcl``) turns each slice's M6 obstruction into a top-level
+routing obstruction at the same place and reads the design again on an
+abstract without it. The first pass on that view leaves 519,402 overflow,
+against 685,777 on the repaired top itself. FastRoute's first extra
+iteration on the view then ran for 25 minutes without ending, and the stage
+was stopped.
+
+CUGR (``global_route -use_cugr``) routes the same view in under 2 minutes::
+
+    Stage 1: Pattern routing.
+    Nets with overflow: 32321.
+    Stage 2: Pattern routing with detours.
+    Nets with overflow: 28693.
+    Stage 3: Maze routing on sparsified graph.
+    Nets with overflow: 33220.
+    Total wire overflow:   152519
+
+It leaves 33,220 nets with overflow, and its routes of some nets take long
+detours: with global-route parasitics the worst setup path has -5107.3 ps
+at SS (into ``u_trunk_south``), and the clock reaches the output
+registers about 960 ps after the PLL, against 550 ps with placement
+parasitics. Its guides put 2,745 nets on M3 to M6 over the slices, where the
+abstract blocks them.
+
+The top therefore goes to detailed routing with overflow, as a first pass to
+fill, GDS and sign-off, and with the detailed router held to eight
+iterations. Three attempts at a global route without overflow (wider trunk
+bands in top-r15, the merge stages out of the central channel in top-r16
+and top-r17, and the routing view) have each removed a real cause, and the
+route still does not converge. The remaining causes are the slice-edge pin
+rows, where each row's broadcast to four slices runs along the pins, and the
+links between merge stages, which cross a slice unless they detour through
+the central channel.

@@ -8,11 +8,13 @@ set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAY
 set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_LAYER_ADJUSTMENT)
 pin_access
 
-# Routing stops here on any overflow left after its iterations. The first pass
-# lays many routes across the slices, and the extra iterations move them out at
-# about 55,000 overflow an iteration (ten iterations took top-r16's placement
-# from 907,242 to 341,557), so the stage gets 100 rather than the default 50.
-global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS)/5_congestion.rpt -verbose
+# The global route of this first pass is CUGR's, with the overflow it leaves.
+# FastRoute's extra iterations, which must move the first pass's routes off the
+# slices (the slice-edge pin rows and the links between merge stages), took
+# 100 s to 25 minutes each and had not converged after 70 minutes in any run
+# (top-r14 to top-r17). CUGR took 2 minutes on top-r17's routing view. The
+# overflow that remains goes to detailed routing and is reported at sign-off.
+global_route -use_cugr -allow_congestion -congestion_report_file $::env(REPORTS)/5_congestion.rpt -verbose
 
 check_antennas -report_file $::env(REPORTS)/5_global_route_antennas.txt
 
