@@ -12,12 +12,14 @@ filter, the clock and reset unit and the PLL as a black box.
 ![Routed slice: SRAM columns along the west and east edges, the track buffer near the input edge, the claim table in the middle](doc/images/tmc_slice_routed.png)
 
 The design is not signed off yet. The slice is routed to GDS and its full
-sign-off run ends SIGNOFF OPEN with three open checks. The top is placed,
-clock-tree built and repaired, and the router reaches every slice pin, but
-its global routing had not removed the overflow of its first pass when it
-was stopped (see the table). The table gives what
-is measured, with the commit and run of each figure; `runs/runs.rst` lists
-the runs and their records.
+sign-off run ends SIGNOFF OPEN with three open checks. The top's global
+routing still leaves overflow after three well-founded attempts (wider trunk
+bands, the merge stages out of the central channel, a routing view that
+frees M7 over the slices), so its first pass goes to detailed routing with
+that overflow, as a dirty first route to GDS and sign-off (see the table and
+`runs/top-r16-r17-merge-stages.rst`). The table gives what is measured, with
+the commit and run of each figure; `runs/runs.rst` lists the runs and their
+records.
 
 | Target | Required | Measured | Commit, run | Status |
 | --- | --- | --- | --- | --- |
@@ -29,7 +31,7 @@ the runs and their records.
 | Input latency, west port to bank of the farthest slice | at most 6 cycles | 5 | 7b4e08d, slice sign-off run | closed |
 | `LANES` | 2 to 4, nearest 27,000 cells | 3 (2 misses the output bound at 608 cycles) | 00a543f, `runs/sizing-lanes.rst` | closed |
 | Slice size | estimated 27,000 cells | 58,399 in the synthesized netlist by the sign-off count (estimate corrected), 65,943 routed | slice-r3 | corrected |
-| Top size, own logic | estimated 15,000 cells | 33,770 at synthesis; 54,671 after the tree and hold repair | top-r14 | corrected |
+| Top size, own logic | estimated 15,000 cells | 33,038 placed before repair; 50,357 after the tree and 11,704 hold buffers | top-r17 | corrected |
 | Slice routing | no overflow, clean | 0 overflow; detailed routing 0 violations in 53 minutes; sign-off routing, DRC and LVS pass | ae27bd6, slice-r3; 7b4e08d, slice sign-off run | closed |
 | Slice setup and hold, SS and FF, extracted | met | setup -30.4 ps at SS (35 endpoints); hold -20.5 ps at FF (322 endpoints), -2.6 ps at TT | slice-r3, slice sign-off run | open: the routed-database ECO stopped in detailed routing |
 | Slice IR drop | 0.6% (the slice's share of 2%) | 1.65% VDD, 1.70% VSS | slice sign-off run | open: grid over the SRAM columns |
@@ -37,9 +39,9 @@ the runs and their records.
 | Slice utilization | 53% | 53.2% placed; 57.3% routed (9,724 um2 of cells and 2,107 um2 of SRAM in a 20,632 um2 core), after the clock tree and 6,868 hold buffers | slice-r1, slice-r3 | open: the routed figure is over the plan |
 | SLVT share | at most 28% of cells | slice 1.9%, top 0% | slice-r3, top-r13 | closed |
 | Top setup at SS, placed | WNS no worse than -50 ps | -49.5 ps with early slice views (top-r11); -110.6 ps with the routed slice's views (top-r13) | 3c276e0, top-r11; a2940db, top-r13 | open |
-| Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top registers 554 to 906 ps at SS (placement parasitics); slice pins balanced to 1.0 ps | 70d873f, top-r14 (570 to 837 ps in top-r13) | open: register tree spread |
-| Top setup and hold after the tree | met | setup -742.3 ps (SS, the ingress's configuration logic spread along the west strip), hold -463.2 ps (SS); hold repair stopped at its limit of 12,039 buffers | 70d873f, top-r14 | open |
-| Top routing | no overflow, clean | pin access passes since the slices stand on the top's M5 tracks and the abstract clears its pins by 0.096 um (`runs/top-pin-access.rst`); the first pass of global routing leaves 1,190,158 overflow (top-r14) and 1,188,072 with wider trunk bands (top-r15), mostly where it lays routes across the slices; the extra iterations ran about five minutes each and were stopped before they ended, so the final overflow is not known | 70d873f, top-r14; 0c4b411, top-r15 | open |
+| Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top registers 463.8 to 773.9 ps at SS (placement parasitics), slice pins 379.4 to 380.4 ps; the north trunk's registers are the latest | 306e537, top-r17 | open: register tree spread |
+| Top setup and hold after the tree | met | setup -299.8 ps (SS, inside merge stage 0, with hold buffers on the path), hold -320.4 ps (SS); hold repair stopped at its limit of 11,704 buffers | 306e537, top-r17 (top-r15: -912.8 and -436.2 ps) | open |
+| Top routing | no overflow, clean | the central channel's first-pass use fell from 196% to 58% with the merge stages in the vertical channels (top-r17); a routing view gives M7 its full capacity over the slices; FastRoute's extra iterations still did not converge, and CUGR leaves 33,220 nets with overflow, which go to detailed routing | 7c63fb1, top-r17 | open: three attempts, pending |
 | Flat timing across both levels, both modes | met | not measured: the top is not routed. On trial netlists the flat session times in 2.3 minutes once the forwarded clocks are left out; resolving the port budgets from the top's Verilog netlist is still slow (`runs/flat-timing-estimate.rst`) | 04e8963 | open |
 | Static IR drop per rail, both levels added | at most 2% | slice alone 1.65% and 1.70%; top not analysed | slice sign-off run | open |
 | Scan shift through every chain | every chain shifts | routed slice: 4 chains of 3,428 flops, 0 misses; top: 36 chains on its placed database (b2c9605), not on a routed top | 57ef3d8, `runs/flat-timing-estimate.rst` | open for the routed top |
