@@ -103,7 +103,7 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-gds top-signoff \
-  top-check top-check-bad top-early top-image top-congestion
+  top-check top-check-bad top-early top-image top-image-routed top-congestion
 ALL_TARGETS += top top-check top-image
 CI_TARGETS += top-check-bad
 SIGNOFF_CONFIGS += signoff/tmc.toml
@@ -293,6 +293,12 @@ top-congestion: $(TOP_BUILD)/4_repair.odb $(TOP_FLOW)/congestion_image.tcl
 	  INPUT=$< OUTPUT=$(abspath $(TOP_BUILD)/tmc_congestion.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_splash -no_init -threads $(TOP_THREADS) \
 	  -log $(TOP_BUILD)/logs/congestion.log $(TOP_FLOW)/congestion_image.tcl
+
+top-image-routed: $(TOP_BUILD)/tmc_routed.png
+
+$(TOP_BUILD)/tmc_routed.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/image_routed.tcl
+	$(TOP_ENV) INPUT=$< OUTPUT=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_splash -no_init -threads $(TOP_THREADS) $(TOP_FLOW)/image_routed.tcl
 
 $(TOP_BUILD)/tmc_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.tcl
 	$(TOP_ENV) INPUT=$< OUTPUT=$(abspath $@) QT_QPA_PLATFORM=offscreen \
