@@ -151,3 +151,19 @@ route still does not converge. The remaining causes are the slice-edge pin
 rows, where each row's broadcast to four slices runs along the pins, and the
 links between merge stages, which cross a slice unless they detour through
 the central channel.
+
+Detailed routing of top-r17
+---------------------------
+
+The detailed router on CUGR's guides, eight threads, peak memory 22.3 GB.
+Its first iteration took 58 minutes and left 189,215 markers, most of them
+end-of-line keep-outs and shorts on M4 to M7::
+
+    Viol/Layer     M2     M3     M4     M5     M6     M7
+    Short        1930   4369   8045   6325  15363  12111
+    eolKeepOut   5277   4079  10044  12367  34810  23787
+    Metal Spacing 902   2391   1998    689   2497    243
+
+An earlier start of this stage was killed by the kernel for memory when a CI
+run on the same machine took 31 GB in one of its proofs, so CI and the
+detailed router of the top cannot share this machine.
