@@ -164,6 +164,9 @@ end-of-line keep-outs and shorts on M4 to M7::
     eolKeepOut   5277   4079  10044  12367  34810  23787
     Metal Spacing 902   2391   1998    689   2497    243
 
+The stage ran two iterations (``-droute_end_iter 1`` counts from 0), and
+the second, another 64 minutes, brought the markers to 92,045.
+
 An earlier start of this stage was killed by the kernel for memory when a CI
 run on the same machine took 31 GB in one of its proofs, so CI and the
 detailed router of the top cannot share this machine.
