@@ -205,14 +205,15 @@ $(TOP_BUILD)/4_repair.odb: $(TOP_STAMPS)/repair.hash
 
 # Routing view: the slices' M6 obstruction becomes the top's own, so that the
 # global router keeps M7 over the slices (route_view_export.tcl)
-TOP_ROUTE_LEF := $(TOP_BUILD)/tmc_slice_route.lef
+# KLayout's DEF reader takes every LEF beside the DEF, so this one has a folder of its own.
+TOP_ROUTE_LEF := $(TOP_BUILD)/route_view/tmc_slice_route.lef
 
 $(TOP_STAMPS)/route_view.hash: $(TOP_BUILD)/4_repair.odb FORCE
 	@$(HASH) $@ "$(TOP_PNR_SETTINGS)" $(TOP_BUILD)/4_repair.odb $(TOP_VIEWS) \
 	  $(TOP_FLOW)/route_view_export.tcl $(TOP_FLOW)/route_view_import.tcl $(TOP_COMMON_TCL)
 
 $(TOP_BUILD)/5_route_view.odb: $(TOP_STAMPS)/route_view.hash
-	@mkdir -p $(TOP_BUILD)/logs
+	@mkdir -p $(TOP_BUILD)/logs $(dir $(TOP_ROUTE_LEF))
 	$(TOP_ENV) SLICE_LEF=$(TOP_SLICE_LEF) ROUTE_LEF=$(TOP_ROUTE_LEF) INPUT=$(TOP_BUILD)/4_repair.odb \
 	  OUTPUT=$(TOP_BUILD)/5_route_view.def openroad -exit -no_splash -no_init -threads $(TOP_THREADS) \
 	  -log $(TOP_BUILD)/logs/5_route_view_export.log $(TOP_FLOW)/route_view_export.tcl
