@@ -239,3 +239,14 @@ placement parasitics. Area is standard-cell area without macros.
      - not run
      - 7,115
      - ``top-r16-r17-merge-stages.rst``
+   * - slice-r4
+     - ef7bd57
+     - tmc_slice
+     - routed (no final stage); static drop 0.43% / 0.38% estimated
+     - -23.0 (global route)
+     - -550 (global route)
+     - +34.7 (SS), -3.8 (FF) (global route)
+     - 0
+     - 0 (router)
+     - 9,753
+     - ``slice-r4-grid.rst``

@@ -12,7 +12,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cells
-# A rail reaches M5 only through single-cut stacks from the 18 nm M2 rail, so
+# The 18 nm rails reach M5 only through the via stacks under its straps, so
 # the M5 pitch sets the drop under the large clock buffers. On the placement
 # of slice-r3 it is 4.2 mV at a pitch of 5.4 um and 2.6 mV at 2.7 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
