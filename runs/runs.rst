@@ -242,10 +242,10 @@ placement parasitics. Area is standard-cell area without macros.
    * - slice-r4
      - ef7bd57
      - tmc_slice
-     - routed (no final stage); static drop 0.43% / 0.38% estimated
-     - -23.0 (global route)
-     - -550 (global route)
-     - +34.7 (SS), -3.8 (FF) (global route)
+     - routed, fill, GDS, views; sign-off power, ir (0.36% / 0.33%), slack and electrical
+     - -18.4
+     - -335
+     - +28.7 (SS), -7.5 (FF)
      - 0
      - 0 (router)
      - 9,753

@@ -113,11 +113,86 @@ figure is an estimate. The drop along the slice's M6 pins between the top's M7
 straps falls in the top's share, because the analysis feeds each pin over its
 whole length.
 
+Final stage and sign-off checks
+-------------------------------
+
+Commit ``480903b`` changed only a comment in ``flow/slice/pdn.tcl``, which
+would have sent make back to the power grid. We checked out that file from
+``ef7bd57`` for this run, reran the project's hash script for every stage into
+a scratch folder and found each stamp from synthesis to detailed routing
+unchanged, so the final stage ran on the files of ``ef7bd57``. The branch's
+file was restored afterwards. ``make SLICE_THREADS=6 slice slice-views``
+then ran the final stage, the GDS, the abstract and the three Liberty views
+in 7 minutes. The abstract has 53 M6 pins a net. The flow's own timing of the
+final database::
+
+    slow     setup WNS    -18.4 ps  TNS     -335.2 ps   hold WNS     30.0 ps  TNS        0.0 ps
+    fast     setup WNS    223.6 ps  TNS        0.0 ps   hold WNS     -7.5 ps  TNS      -95.9 ps
+
+``signoff run signoff/tmc_slice.toml --only power,ir -j 6`` took 14 minutes.
+The grid now meets the slice's share on both rails, and the check failed only
+on the pending row, which nothing fails under any more::
+
+    PASS  power        3 of 3 items passed, 637 s
+    pass drop/VDD: 0.36171 % (at most 0.6), 2.53 mV at clkbuf_4_10__f_clk_buffered (29.646, 112.59)
+    pass drop/VSS: 0.32686 % (at most 0.6), 2.29 mV at clkbuf_4_2__f_clk_buffered (96.498, 121.5)
+    fail pending/*: nothing fails under the pending row tmc_slice:ir: remove the row
+    note: static, with ideal supplies: VDD over its 53 pin shapes on M6; VSS over its 53 pin shapes on M6
+
+The banks draw 7.52 mW each (Liberty's 5.52 mW at the workload and the 2 mW
+that the analysis adds), and their worst drop in the check's voltage table
+is 1.00 mV on VDD and 1.60 mV on VSS, as estimated above. The figures rest
+on the fakeregfile's typical model, so they are estimates.
+
+``signoff run signoff/tmc_slice.toml --only slack,electrical -j 6`` took
+3 minutes::
+
+    fail setup/func/SS: -0.018396 ns (at least 0), cleaner_index[4]$_DFF_P_/QN to
+         u_cleaner/g_entry[6].entry_claim[0]$_SDFFE_PP0P_/D; 41 of 28616 endpoints miss, by 0.3352 ns in all
+    fail hold/func/FF: -0.00748 ns (at least 0), u_cleaner/stub_id[1005]$_DFF_P_/QN to
+         u_cleaner/stub_id[809]$_DFF_P_/SI; 38 of 28616 endpoints miss, by 0.09586 ns in all
+    fail slew/func/SS: 1874 pins over; worst u_result_buffer/_18355_/A 0.4325 ns (at most 0.32)
+
+Setup still misses into the claim table, and hold only on scan inputs inside
+the cleaner. The worst slew is now on the 80-pin net of the placement buffer
+``u_result_buffer/place5628``. Of the 1,874 pins over the limit at SS,
+1,306 are scan enable pins in the cleaner and the result buffer (worst
+0.404 ns at ``u_cleaner/stub_id[251]``), so more pins miss than in slice-r3
+but by less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - slice-r3
+     - slice-r4
+   * - Static drop VDD
+     - 1.65% (11.6 mV, track buffer)
+     - 0.36% (2.53 mV, ``clkbuf_4_10__f``)
+   * - Static drop VSS
+     - 1.70% (11.9 mV, ``u_bank_s3_odd``)
+     - 0.33% (2.29 mV, ``clkbuf_4_2__f``)
+   * - Worst bank drop VDD / VSS
+     - 11.6 / 11.9 mV
+     - 1.00 / 1.60 mV
+   * - Power at the workload
+     - 84.7 mW
+     - 84.75 mW
+   * - Setup WNS at SS
+     - -30.4 ps (35 endpoints)
+     - -18.4 ps (41 endpoints)
+   * - Hold WNS at FF
+     - -20.5 ps (322 endpoints)
+     - -7.5 ps (38 endpoints)
+   * - Worst slew at SS
+     - 0.475 ns (1,095 pins)
+     - 0.433 ns (1,874 pins)
+
 Not checked
 -----------
 
-The sign-off's ``ir`` check has not run on slice-r4. It needs the final
-database and the workload's power, and the final stage was not run, so
-``tmc_slice:ir`` stays pending. Timing after routing was not extracted. The
-kit's DRC deck has not run on the new straps and vias. The slice's views for
-the top were not rebuilt, so the top still sees 27 M6 pins a net.
+Only ``power``, ``ir``, ``slack`` and ``electrical`` ran, each with
+``--only``, so this is no sign-off of slice-r4. The kit's DRC deck, LVS,
+routing, clocks and the function checks have not run on the new grid, and
+the top has not read the new views. The drop along the slice's M6 pins
+between the top's M7 straps falls in the top's share and is not analysed.
