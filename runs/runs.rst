@@ -240,7 +240,7 @@ placement parasitics. Area is standard-cell area without macros.
      - 7,115
      - ``top-r16-r17-merge-stages.rst``
    * - slice-r4
-     - ef7bd57
+     - 1181d56
      - tmc_slice
      - routed, fill, GDS, views; sign-off power, ir (0.36% / 0.33%), slack and electrical
      - -18.4

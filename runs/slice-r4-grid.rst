@@ -1,6 +1,9 @@
 Slice power grid for the static drop (r4)
 =========================================
 
+The run was made on a working branch, whose commits landed here unchanged
+as 1181d56 (grid), cd8395e and cde3d46 (records).
+
 The sign-off run of slice-r3 failed ``ir`` against the slice's share of 0.6%::
 
     fail drop/VDD: 1.6531 % (at most 0.6), 11.6 mV at u_track_buffer.u_ram (72.36, 30.672)
@@ -64,7 +67,7 @@ old grid this gives the sign-off's own figures (1.65% and 1.70%).
 Run slice-r4
 ------------
 
-The flow ran at ``ef7bd57`` on six threads, from the synthesis and floorplan
+The flow ran at ``1181d56`` on six threads, from the synthesis and floorplan
 of slice-r3 (the same netlist). Global routing ends without overflow after
 two extra iterations (one in slice-r3). The grid takes 4.7% of the M3
 resources (the via stacks), 7.9% of M5 and 13.3% of M6::
@@ -116,11 +119,11 @@ whole length.
 Final stage and sign-off checks
 -------------------------------
 
-Commit ``480903b`` changed only a comment in ``flow/slice/pdn.tcl``, which
+Commit ``cd8395e`` changed only a comment in ``flow/slice/pdn.tcl``, which
 would have sent make back to the power grid. We checked out that file from
-``ef7bd57`` for this run, reran the project's hash script for every stage into
+``1181d56`` for this run, reran the project's hash script for every stage into
 a scratch folder and found each stamp from synthesis to detailed routing
-unchanged, so the final stage ran on the files of ``ef7bd57``. The branch's
+unchanged, so the final stage ran on the files of ``1181d56``. The branch's
 file was restored afterwards. ``make SLICE_THREADS=6 slice slice-views``
 then ran the final stage, the GDS, the abstract and the three Liberty views
 in 7 minutes. The abstract has 53 M6 pins a net. The flow's own timing of the
