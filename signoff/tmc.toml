@@ -60,3 +60,10 @@ reason = "PLL lock, which clears its synchronizer at once and is released by thr
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test controls, held for the whole of each mode"
+
+# Output bits that both beat formats fix at 0: bits 92:68 of a candidate and
+# bits 100:56 of a trailer (interface, Candidate and Trailer)
+[[allow]]
+what = "constant_output"
+names = ["cand_data[68]", "cand_data[69]", "cand_data[70]", "cand_data[71]", "cand_data[72]", "cand_data[73]", "cand_data[74]", "cand_data[75]", "cand_data[76]", "cand_data[77]", "cand_data[78]", "cand_data[79]", "cand_data[80]", "cand_data[81]", "cand_data[82]", "cand_data[83]", "cand_data[84]", "cand_data[85]", "cand_data[86]", "cand_data[87]", "cand_data[88]", "cand_data[89]", "cand_data[90]", "cand_data[91]", "cand_data[92]"]
+reason = "bits 92:68 are 0 in the candidate format and inside the trailer's zero field 100:56, so no beat drives them"
