@@ -33,19 +33,19 @@ records.
 | Slice size | estimated 27,000 cells | 58,399 in the synthesized netlist by the sign-off count (estimate corrected), 65,943 routed | slice-r3 | corrected |
 | Top size, own logic | estimated 15,000 cells | 33,038 placed before repair; 50,357 after the tree and 11,704 hold buffers | top-r17 | corrected |
 | Slice routing | no overflow, clean | 0 overflow; detailed routing 0 violations in 53 minutes; sign-off routing, DRC and LVS pass | ae27bd6, slice-r3; 7b4e08d, slice sign-off run | closed |
-| Slice setup and hold, SS and FF, extracted | met | setup -30.4 ps at SS (35 endpoints); hold -20.5 ps at FF (322 endpoints), -2.6 ps at TT | slice-r3, slice sign-off run | open: the routed-database ECO stopped in detailed routing |
-| Slice IR drop | 0.6% (the slice's share of 2%) | 1.65% VDD, 1.70% VSS | slice sign-off run | open: grid over the SRAM columns |
-| Slice slew | 0.32 ns | 0.475 ns on the cleaner flops' scan enable (1,095 pins) | slice sign-off run | open |
+| Slice setup and hold, SS and FF, extracted | met | slice-r4: setup -18.4 ps at SS (41 endpoints into the claim table), hold -7.5 ps at FF (38 endpoints); slice-r3: -30.4 ps and -20.5 ps | cde3d46, slice-r4 (`signoff run --only slack,electrical`); slice-r3 sign-off run | open |
+| Slice IR drop | 0.6% (the slice's share of 2%) | 0.36% VDD, 0.33% VSS with the denser grid (slice-r3: 1.65% and 1.70%) | 1181d56, slice-r4 (`signoff run --only power,ir`) | met on slice-r4; its full sign-off run and a top run on its views are still to come |
+| Slice slew | 0.32 ns | 0.433 ns on 1,874 pins, worst on an 80-pin net of the result buffer (slice-r3: 0.475 ns on 1,095) | slice-r4 | open |
 | Slice utilization | 53% | 53.2% placed; 57.3% routed (9,724 um2 of cells and 2,107 um2 of SRAM in a 20,632 um2 core), after the clock tree and 6,868 hold buffers | slice-r1, slice-r3 | open: the routed figure is over the plan |
 | SLVT share | at most 28% of cells | slice 1.9%, top 0% | slice-r3, top-r13 | closed |
 | Top setup at SS, placed | WNS no worse than -50 ps | -49.5 ps with early slice views (top-r11); -110.6 ps with the routed slice's views (top-r13) | 3c276e0, top-r11; a2940db, top-r13 | open |
 | Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top registers 463.8 to 773.9 ps at SS (placement parasitics), slice pins 379.4 to 380.4 ps; the north trunk's registers are the latest | 306e537, top-r17 | open: register tree spread |
 | Top setup and hold after the tree | met | setup -299.8 ps (SS, inside merge stage 0, with hold buffers on the path), hold -320.4 ps (SS); hold repair stopped at its limit of 11,704 buffers | 306e537, top-r17 (top-r15: -912.8 and -436.2 ps) | open |
-| Top routing | no overflow, clean | the central channel's first-pass use fell from 196% to 58% with the merge stages in the vertical channels (top-r17); a routing view gives M7 its full capacity over the slices; FastRoute's extra iterations still did not converge, and CUGR leaves 33,220 nets with overflow, which go to detailed routing | 7c63fb1, top-r17 | open: three attempts, pending |
-| Flat timing across both levels, both modes | met | not measured: the top is not routed. On trial netlists the flat session times in 2.3 minutes once the forwarded clocks are left out; resolving the port budgets from the top's Verilog netlist is still slow (`runs/flat-timing-estimate.rst`) | 04e8963 | open |
-| Static IR drop per rail, both levels added | at most 2% | slice alone 1.65% and 1.70%; top not analysed | slice sign-off run | open |
+| Top routing | no overflow, clean | the central channel's first-pass use fell from 196% to 58% with the merge stages in the vertical channels (top-r17); a routing view gives M7 its full capacity over the slices; FastRoute's extra iterations still did not converge, and CUGR leaves 33,220 nets with overflow; two detailed routing iterations leave 92,045 markers, and the dirty route is written to GDS | 1c8fdf7, top-r17 (`runs/top-r16-r17-merge-stages.rst`) | open: three attempts, pending |
+| Flat timing across both levels, both modes | met | measured on extracted parasitics of the dirty first route: func SS setup -6267.5 ps, hold -1396.5 ps, clock 579.5 to 2244.4 ps (skew 1664.9 ps); in shift mode 74,752 register clock pins have no `clk_test` arrival, not yet traced (`runs/top-r17-checks.rst`) | 1c8fdf7, top-r17 and slice-r3 | open |
+| Static IR drop per rail, both levels added | at most 2% | slice 0.36% and 0.33% (slice-r4); the top's own drop comes from its sign-off run | slice-r4 | open |
 | Scan shift through every chain | every chain shifts | routed slice: 4 chains of 3,428 flops, 0 misses; top: 36 chains on its placed database (b2c9605), not on a routed top | 57ef3d8, `runs/flat-timing-estimate.rst` | open for the routed top |
-| Four-state reset simulation | no control output unknown | slice RTL and top netlist pass | 872bcf8, `make reset-sim` | closed |
+| Four-state reset simulation | no control output unknown | slice RTL and top netlist pass, the top on top-r17's synthesized netlist | 306e537, `make reset-sim` | closed |
 | DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass; top: not run (not routed) | slice sign-off run | open for the top |
 | Full sign-off run of each level | SIGNOFF PASS | slice: SIGNOFF OPEN, 24 passed, open ir, slack, electrical; top: not run | 7b4e08d, slice sign-off run | open |
 
