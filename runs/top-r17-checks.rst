@@ -42,3 +42,17 @@ come from the route: in shift mode 74,752 of the 118,802 register clock pins
 have no arrival of ``clk_test``. It has not been traced. The forwarded clocks
 are left out of the flat sessions, as before, and timed only by the top's
 sign-off.
+
+Scan shift
+----------
+
+``make scan-shift-sim`` on the routed netlists (top-r17's final netlist with
+slice-r3's eight times, Verilator, four jobs), about 25 minutes::
+
+    PASS shift: scan_in[0] to scan_out[0]: 3428 cycles, not inverting; netlist 3428 flops, not inverting
+    ...
+    36 chains, 3684 shift cycles, 0 misses
+
+The final stage's port net renaming removed the assigns that had stopped
+Verilator on the repaired database, so the top's 36 chains are now shifted on
+a routed netlist for the first time, with no miss.

@@ -44,7 +44,7 @@ records.
 | Top routing | no overflow, clean | the central channel's first-pass use fell from 196% to 58% with the merge stages in the vertical channels (top-r17); a routing view gives M7 its full capacity over the slices; FastRoute's extra iterations still did not converge, and CUGR leaves 33,220 nets with overflow; two detailed routing iterations leave 92,045 markers, and the dirty route is written to GDS | 1c8fdf7, top-r17 (`runs/top-r16-r17-merge-stages.rst`) | open: three attempts, pending |
 | Flat timing across both levels, both modes | met | measured on extracted parasitics of the dirty first route: func SS setup -6267.5 ps, hold -1396.5 ps, clock 579.5 to 2244.4 ps (skew 1664.9 ps); in shift mode 74,752 register clock pins have no `clk_test` arrival, not yet traced (`runs/top-r17-checks.rst`) | 1c8fdf7, top-r17 and slice-r3 | open |
 | Static IR drop per rail, both levels added | at most 2% | slice 0.36% and 0.33% (slice-r4); the top's own drop comes from its sign-off run | slice-r4 | open |
-| Scan shift through every chain | every chain shifts | routed slice: 4 chains of 3,428 flops, 0 misses; top: 36 chains on its placed database (b2c9605), not on a routed top | 57ef3d8, `runs/flat-timing-estimate.rst` | open for the routed top |
+| Scan shift through every chain | every chain shifts | routed slice: 4 chains, 0 misses; routed top with the slices: 36 chains of up to 3,428 flops, 0 misses | 1c8fdf7, top-r17, `make scan-shift-sim` (`runs/top-r17-checks.rst`) | closed |
 | Four-state reset simulation | no control output unknown | slice RTL and top netlist pass, the top on top-r17's synthesized netlist | 306e537, `make reset-sim` | closed |
 | DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass; top: not run (not routed) | slice sign-off run | open for the top |
 | Full sign-off run of each level | SIGNOFF PASS | slice: SIGNOFF OPEN, 24 passed, open ir, slack, electrical; top: not run | 7b4e08d, slice sign-off run | open |
