@@ -47,7 +47,7 @@ Scan shift
 ----------
 
 ``make scan-shift-sim`` on the routed netlists (top-r17's final netlist with
-slice-r3's eight times, Verilator, four jobs), about 25 minutes::
+slice-r3's eight times, Verilator, four jobs), about 40 minutes::
 
     PASS shift: scan_in[0] to scan_out[0]: 3428 cycles, not inverting; netlist 3428 flops, not inverting
     ...
