@@ -231,14 +231,14 @@ placement parasitics. Area is standard-cell area without macros.
    * - top-r17
      - 306e537
      - tmc
-     - merge stages kept as modules; clock tree, repair; global routing with 100 extra iterations
-     - -299.8
-     - -131,995
-     - -320.4 (SS), -251.6 (FF)
-     - 804,865 (first pass on the global placement)
-     - not run
+     - merge stages kept as modules; routing view; CUGR global route with overflow; two detailed routing iterations; fill, extraction, GDS
+     - -3094.0 (extracted; -299.8 after repair)
+     - -2,214,673
+     - -1681.5 (SS), -1447.8 (FF), extracted
+     - 33,220 nets with overflow after CUGR (804,865 in FastRoute's first pass on the global placement)
+     - 92,045 router markers
      - 7,115
-     - ``top-r16-r17-merge-stages.rst``
+     - ``top-r16-r17-merge-stages.rst``, ``top-r17-checks.rst``
    * - slice-r4
      - 1181d56
      - tmc_slice
