@@ -229,7 +229,7 @@ placement parasitics. Area is standard-cell area without macros.
      - 5,908
      - ``top-r16-r17-merge-stages.rst``
    * - top-r17
-     - 306e537
+     - 306e537 to 1c8fdf7
      - tmc
      - merge stages kept as modules; routing view; CUGR global route with overflow; two detailed routing iterations; fill, extraction, GDS
      - -3094.0 (extracted; -299.8 after repair)
