@@ -7,8 +7,8 @@ with slice-r3's views, started at 17:28. The route is the dirty first pass
 of ``top-r16-r17-merge-stages.rst``: CUGR's global route with 33,220 nets
 in overflow and 92,045 markers after two detailed routing iterations.
 
-Checks reported while this record was written
----------------------------------------------
+Checks that reported
+--------------------
 
 Passed, or failed only because a pending row had nothing left to hold::
 
@@ -46,10 +46,19 @@ arbiter, the east end's event counter, the slice control, the search lane
 and the track writer. Its equivalence trial of the survivors stopped when
 Yosys was killed (exit -9). The survivors have no better test yet.
 
-Not reported by the time of writing
------------------------------------
+The rest of the run
+-------------------
 
-Routing, timing (slack, clocks, electrical, corners, parasitics, sdc,
-constrained, exceptions), macros, grid, power, ir, DRC and LVS were still
-running, with DRC in KLayout on the 514 MB GDS. Their rows in
-``signoff/pending`` say so.
+The run did not end. At 18:28 the kernel killed the sign-off's own process
+for memory, with the process at 48 GB on this 47 GB machine, while routing,
+timing, macros, grid, power, ir, DRC and LVS were under way (DRC in KLayout
+on the 514 MB GDS)::
+
+    Out of memory: Killed process 4723 (python3) total-vm:52921436kB, anon-rss:48127512kB
+    rc=137
+
+None of those checks reported, so each of them counts as failed, and each
+row in ``signoff/pending`` says why. The routed top holds 3.8 million filler
+instances in its empty rows (the final database is 1 GB), which is the
+first thing to look at before the next run: a run needs either a machine
+with more memory or a database that the checks can hold.

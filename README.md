@@ -46,8 +46,8 @@ records.
 | Static IR drop per rail, both levels added | at most 2% | slice 0.36% and 0.33% (slice-r4); the top's own drop comes from its sign-off run | slice-r4 | open |
 | Scan shift through every chain | every chain shifts | routed slice: 4 chains, 0 misses; routed top with the slices: 36 chains of up to 3,428 flops, 0 misses | 1c8fdf7, top-r17, `make scan-shift-sim` (`runs/top-r17-checks.rst`) | closed |
 | Four-state reset simulation | no control output unknown | slice RTL and top netlist pass, the top on top-r17's synthesized netlist | 306e537, `make reset-sim` | closed |
-| DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass; top: its GDS exists (top-r17) with 92,045 router markers, and its DRC and LVS were running at the end of the session | slice sign-off run; 1c8fdf7, top-r17 | open for the top |
-| Full sign-off run of each level | SIGNOFF PASS | slice: SIGNOFF OPEN (slice-r3), and on slice-r4 power and ir pass with `--only`; top: a whole run on the dirty first route (top-r17) was under way at the end of the session, with size, design, bench, coverage, mutants, equiv, rtl, gatesim, placement and crossings passed and structure open on 25 constant outputs listed since (`runs/top-r17-signoff.rst`) | 7b4e08d, slice sign-off run; 1c8fdf7, top-r17 | open |
+| DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass; top: its GDS exists (top-r17) with 92,045 router markers, and its sign-off run was killed for memory before DRC and LVS reported | slice sign-off run; 1c8fdf7, top-r17 | open for the top |
+| Full sign-off run of each level | SIGNOFF PASS | slice: SIGNOFF OPEN (slice-r3), and on slice-r4 power and ir pass with `--only`; top: the run on the dirty first route (top-r17) passed size, design, bench, coverage, mutants, equiv, rtl, gatesim, placement and crossings, left structure open on 25 constant outputs (listed since), and was killed for memory (48 GB) before routing, timing, power, IR, DRC and LVS reported (`runs/top-r17-signoff.rst`) | 7b4e08d, slice sign-off run; 1c8fdf7, top-r17 | open |
 
 Every open item of the sign-off runs stands in `signoff/pending` with its
 figure. The RTL was frozen at commit 872bcf8. A later RTL change needs a
