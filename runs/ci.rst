@@ -73,3 +73,9 @@ one global route trial at four threads beside it. It ended::
 
 The run took 19.5 minutes, inside the aim of 20. The commits after it change
 the top's floorplan sizes and the records only, which CI does not exercise.
+
+A fresh clone of d42c11f, on an otherwise idle machine: ``9 passed, 0
+failed`` in 1,218 s (20.3 minutes). During the run the kernel killed one
+Yosys process of 47 GB for memory. It was the mutants check's equivalence
+trial of its survivors, and the check still passed at its bar. The machine
+was at 1 GB free at the worst point, so nothing else can run beside CI.
