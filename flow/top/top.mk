@@ -112,7 +112,7 @@ define top_stage
 	  -log $(TOP_BUILD)/logs/$(notdir $(basename $@)).log $(2)
 endef
 
-.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-gds top-signoff \
+.PHONY: top-first-pass top top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-gds top-signoff \
   top-check top-check-bad top-early top-image top-image-routed top-congestion
 ALL_TARGETS += top top-check top-image
 CI_TARGETS += top-check-bad
@@ -339,3 +339,18 @@ $(TOP_BUILD)/tmc_routed.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/image_routed.t
 $(TOP_BUILD)/tmc_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.tcl
 	$(TOP_ENV) INPUT=$< OUTPUT=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_splash -no_init -threads $(TOP_THREADS) $(TOP_FLOW)/image.tcl
+
+# FastRoute's first pass alone on the routing view, with the settings of the
+# global-route stage, and the nets that it draws over routing cells without
+# capacity. TOP_TRIAL names a script that changes the database in that
+# session only (for example flow/top/slice_crossings.tcl), to judge a change
+# before the flow's global route. Nothing is written back.
+TOP_TRIAL ?=
+top_first_pass_report = $(TOP_BUILD)/reports/5_first_pass$(if $(TOP_TRIAL),_$(basename $(notdir $(TOP_TRIAL)))).rpt
+
+top-first-pass: $(TOP_BUILD)/5_route_view.odb $(TOP_FLOW)/first_pass.tcl $(TOP_FLOW)/first_pass_nets.py
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_ENV) TRIAL=$(TOP_TRIAL) INPUT=$< REPORT=$(top_first_pass_report) \
+	  openroad -exit -no_splash -no_init -threads $(TOP_THREADS) \
+	  -log $(basename $(subst /reports/,/logs/,$(top_first_pass_report))).log $(TOP_FLOW)/first_pass.tcl
+	python3 $(TOP_FLOW)/first_pass_nets.py $(top_first_pass_report) 15
