@@ -360,3 +360,25 @@ placement parasitics. Area is standard-cell area without macros.
      - not run
      - 7,600
      - ``top-r20-r21.rst``
+   * - slice-r6
+     - 37908c5 (flow of cbf9ab0)
+     - tmc_slice
+     - rebuilt on a new machine to GDS and views; repeats slice-r5 and its ECO exactly; sign-off command not rerun
+     - +10.7
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 router markers after the ECO's routing
+     - as slice-r5
+     - ``top-r22-rebuild.rst``
+   * - top-r22
+     - 37908c5 (flow of c2fa2f9); first-pass target and trial 0822d4a
+     - tmc
+     - rebuilt to the routing view, repeating top-r21 exactly; first pass alone, as built and with the slice-crossing trial; global and detailed routing not run
+     - -64.6 (SS alone, placement parasitics)
+     - -2,817.8
+     - +9.7 (FF alone); +10.9 at SS
+     - 4,519 in the first pass; 2,564 with the trial
+     - not run
+     - 7,600
+     - ``top-r22-rebuild.rst``
