@@ -378,7 +378,7 @@ placement parasitics. Area is standard-cell area without macros.
      - -64.6 (SS alone, placement parasitics)
      - -2,817.8
      - +9.7 (FF alone); +10.9 at SS
-     - 4,519 in the first pass; 2,564 with the trial
+     - 4,519 in the first pass; 2,564 with the trial; after five extra passes 2,147 as built, 629 with the trial
      - not run
      - 7,600
      - ``top-r22-rebuild.rst``

@@ -154,6 +154,26 @@ cells, where nets of the merge stages end at the slice's side edge.
 The moved tree buffers and the removed rule above were scratch sessions; the
 trial and the two first passes in this table are the committed target.
 
+Five extra passes
+-----------------
+
+The same session with ``-congestion_iterations 5`` in place of 0 (a scratch
+copy of ``first_pass.tcl``; seven threads each, both side by side, about six
+minutes)::
+
+    after five extra passes                  M2    M3    M4    M5    M6   M7   total   cells at capacity 0
+    as built                                782     2  1,076    3    283   1   2,147   2,046 (23 nets)
+    with the slice-crossing trial            31     0    553    0     45   0     629     540 (19 nets)
+
+As built, eight nets are still drawn across a whole slice after five passes,
+the same nets as before at other heights (``net22198`` now at y 217 um in
+place of 186 um, ``net22192`` at 199 to 218 um): the passes move them along
+the slice but not off it, as nets without a route inside their boxes would
+behave. With the trial, two are left (``slice_crossing_1_net`` and
+``slice_crossing_9_net``, the halves of two leaf clock nets with loads on
+both sides of a slice), and the other 17 nets touch at most five cells at a
+slice's side edge.
+
 Next
 ----
 
