@@ -4,6 +4,7 @@ source $::env(FLOW_COMMON)/reports.tcl
 source $::env(FLOW_COMMON)/clock_tree.tcl
 source $::env(FLOW_COMMON)/placement.tcl
 source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/slice_crossings.tcl
 open_stage
 
 set_wire_rc -clock -layer M5
@@ -178,6 +179,10 @@ clock_tree_synthesis -clk_nets [$tree getName] \
   -macro_clustering_size 8 -obstruction_aware -balance_levels \
   -distance_between_buffers $::env(TOP_CLOCK_BUFFER_DISTANCE) \
   -repair_clock_nets -dont_use_dummy_load
+# Clock nets that the tree builder drew across a whole slice (four leaf nets
+# and one of its repeater nets on top-r22) get a buffer outside the slice
+# (slice_crossings.tcl) before the balancing below, which then sees its delay.
+split_slice_crossings clock $::env(TOP_SLICE_DELAY_BUFFER) slice_crossing_clock
 # The clock gates stay on the leaves of their tree. Lifted to the net above
 # their leaf buffers (lift_clock_gates, as in the slice), up to 65 gates hung
 # on one net of 216 fF across a merge stage, whose wire delay to the far gate
@@ -636,6 +641,12 @@ dict for {port insts} $port_registers {
 }
 
 detailed_placement -max_displacement {2000 400}
+# Legalization moves a repeater that the tree builder put over a slice to the
+# channel on one side or the other, which makes new crossings (clknet_5_4 and
+# clknet_5_5 on top-r22); they get their buffers here and are legalized again.
+if { [split_slice_crossings clock $::env(TOP_SLICE_DELAY_BUFFER) slice_crossing_clock_placed] > 0 } {
+  detailed_placement -max_displacement {2000 400}
+}
 check_placement -verbose
 write_stage
 

@@ -1,12 +1,17 @@
 # tmc global route and the congestion check
 source $::env(FLOW_COMMON)/util.tcl
 source $::env(FLOW_COMMON)/reports.tcl
+source [file dirname [info script]]/slice_crossings.tcl
 set ::clock_tree_built 1
 open_stage
 
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_LAYER_ADJUSTMENT)
 pin_access
+
+# No net may cross a whole slice: it has no route inside its bounding box, and
+# the extra iterations do not take it off the slice (slice_crossings.tcl).
+check_slice_crossings
 
 # FastRoute with its extra iterations. On top-r14 to top-r17 they took 100 s
 # to 25 minutes each and had not converged after 70 minutes, with the first

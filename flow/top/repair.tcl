@@ -12,6 +12,7 @@
 source $::env(FLOW_COMMON)/util.tcl
 source $::env(FLOW_COMMON)/reports.tcl
 source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/slice_crossings.tcl
 set ::clock_tree_built 1
 open_stage {
   set_wire_rc -clock -layer M5
@@ -78,6 +79,13 @@ dict for {name master} $fixed_masters {
 }
 puts "Fixed buffers resized by repair and released to legalization: $released"
 detailed_placement -max_displacement {2000 400}
+# Repair puts its repeaters on the straight line from driver to load, over a
+# slice too, and legalization moves them to the channel on one side or the
+# other: eight nets so crossed a whole slice on top-r22. Each gets a buffer
+# outside the slice (slice_crossings.tcl), and the new buffers are legalized.
+if { [split_slice_crossings signal $::env(TOP_TRUNK_BUFFER) slice_crossing_signal] > 0 } {
+  detailed_placement -max_displacement {2000 400}
+}
 check_placement -verbose
 
 estimate_parasitics -placement

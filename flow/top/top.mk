@@ -201,7 +201,8 @@ $(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/place.hash
 # Clock tree, timed at the slow corner alone: in a two-corner session the
 # forwarded clocks took part of the fast corner's latency, and their balance
 # against the port registers came out 120 ps late at SS (top-r19b)
-TOP_STAGE_TCL := $(TOP_COMMON_TCL) flow/common/reports.tcl $(TOP_FLOW)/clock_report.tcl
+TOP_STAGE_TCL := $(TOP_COMMON_TCL) flow/common/reports.tcl $(TOP_FLOW)/clock_report.tcl \
+  $(TOP_FLOW)/slice_crossings.tcl
 
 $(TOP_STAMPS)/cts.hash: $(TOP_BUILD)/3_place.odb FORCE
 	@$(HASH) $@ "$(TOP_CTS_SETTINGS) $(TOP_CLOCK_BUFFERS) $(TOP_PNR_SETTINGS)" $(TOP_BUILD)/3_place.odb \
