@@ -13,19 +13,23 @@ pin_access
 # the extra iterations do not take it off the slice (slice_crossings.tcl).
 check_slice_crossings
 
-# FastRoute with its extra iterations. On top-r14 to top-r17 they took 100 s
-# to 25 minutes each and had not converged after 70 minutes, with the first
-# pass's routes along the slice-edge pin rows and across the slices; since the
-# fixed buffers of top-r18 the first pass leaves 1,250 overflow, not 161,027.
-# Detailed routing starts only from a global route without overflow: with any
-# left, the stage writes its database under another name for diagnosis and
-# stops.
+# FastRoute with a bounded number of extra iterations. On top-r14 to top-r17
+# they took 100 s to 25 minutes each and had not converged after 70 minutes;
+# top-r21's were stopped at 32 of 50 after 2 h 40 min, and top-r23's after 27
+# of 50 at about four minutes each, while ten passes alone had taken its first
+# pass from 2,390 to 108, most of the rest in routing cells without capacity
+# beside the slices' pins. Overflow left after them is not a pass: the stage
+# writes it to 5_global_route_overflow.rpt and says so, the README and
+# signoff/pending list it as a miss, and detailed routing starts from it.
 set congestion $::env(REPORTS)/5_congestion.rpt
-file delete -force $congestion
-global_route -allow_congestion -congestion_report_file $congestion -verbose
+set overflow_report $::env(REPORTS)/5_global_route_overflow.rpt
+file delete -force $congestion $overflow_report
+global_route -allow_congestion -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
+  -congestion_report_file $congestion -verbose
 if { [file exists $congestion] && [file size $congestion] > 0 } {
-  write_db [file rootname $::env(OUTPUT)]_congested.odb
-  utl::error FLW 30 "global route left overflow (see $congestion); no detailed routing from it"
+  file copy -force $congestion $overflow_report
+  utl::warn FLW 30 "global route left overflow after $::env(TOP_ROUTE_ITERATIONS) extra iterations\
+    (see $overflow_report); a listed miss, and detailed routing starts from it"
 }
 
 check_antennas -report_file $::env(REPORTS)/5_global_route_antennas.txt

@@ -80,8 +80,12 @@ TOP_LAYER_ADJUSTMENT := 0.25
 # Fill before detailed routing, widest first
 TOP_FILL_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# FastRoute's extra passes: ten took the first pass from 2,390 to 108 in about
+# 15 minutes (top-r23), and later ones take four minutes each and leave
+# overflow in routing cells without capacity at the slice edges.
+TOP_ROUTE_ITERATIONS := 10
 TOP_ROUTE_SETTINGS := SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
-  LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)
+  LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 
 # Liberty of every corner, the slice's and the PLL's views included
 top_slice_lib = $(subst _SS.lib,_$(1).lib,$(TOP_SLICE_LIB))
