@@ -77,9 +77,12 @@ TOP_REPAIR_SETTINGS := HOLD_MARGIN=$(TOP_HOLD_MARGIN) SCAN_BIN=$(TOP_SCAN_BIN)
 TOP_SIGNAL_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
 TOP_LAYER_ADJUSTMENT := 0.25
-# Fill before detailed routing, widest first
-TOP_FILL_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Fill before detailed routing, widest first, in both flavours: the filler
+# placement fills a gap beside a cell with fill of its implant, and stops on
+# an RVT neighbour with LVT fill alone (DPL-0050 on top-r23, whose repair
+# and hold cells are 63% RVT).
+TOP_FILL_CELLS := $(foreach vt,L R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 # FastRoute's extra passes: ten took the first pass from 2,390 to 108 in about
 # 15 minutes (top-r23), and later ones take four minutes each and leave
 # overflow in routing cells without capacity at the slice edges.
