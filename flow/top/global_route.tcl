@@ -9,8 +9,10 @@ set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAY
 set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_LAYER_ADJUSTMENT)
 pin_access
 
-# No net may cross a whole slice: it has no route inside its bounding box, and
-# the extra iterations do not take it off the slice (slice_crossings.tcl).
+# No net may have pins on both sides of a slice within its height: its
+# Steiner tree runs straight across the slice, and the extra iterations do
+# not take it off (slice_crossings.tcl; seen to fail on top-r22's and
+# top-r23's routing views, with 13 and 6 nets).
 check_slice_crossings
 
 # FastRoute with a bounded number of extra iterations. On top-r14 to top-r17
