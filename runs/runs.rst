@@ -390,6 +390,6 @@ placement parasitics. Area is standard-cell area without macros.
      - -14,367.0
      - +8.3 (FF alone); +14.0 at SS
      - first pass 2,390; 302 after ten extra passes (252 on one buffer's half across a slice); 1,419 in the first pass with 567a65b's test as a trial
-     - 20,313 router markers after iteration 0
+     - 20,313 router markers after iteration 0, 136 after iteration 6 (still running)
      - not recorded
      - ``top-r23-slice-crossings.rst``

@@ -133,7 +133,15 @@ fill and decap instances), eight threads, about 22 GB (peak 25.5 GB)::
 
     iteration   violations   elapsed
     0           20,313       53 min
-    1           (running; 12,110 at half way, after 25 minutes)
+    1            3,655       67 min
+    2            3,214       16 min
+    3              320       10 min
+    4              172        5 min
+    5              141        3 min
+    6              136        2 min
+    7           (running at 04:02; 135 at 70%)
+
+Pin access and the router's setup before iteration 0 took about 7 minutes.
 
 Wire length after iteration 0: 1,538,698 um (M2 689,873, M3 389,985, M4
 256,791, M5 109,961, M6 66,407, M7 25,678); 593,511 vias. Most of iteration
