@@ -385,11 +385,11 @@ placement parasitics. Area is standard-cell area without macros.
    * - top-r23
      - f15146b, ad652ef, 6ca783e (placement of top-r22)
      - tmc
-     - slice crossings split in the tree and repair stages; global route with ten extra passes; detailed routing started from its overflow (running when recorded)
+     - slice crossings split in the tree and repair stages; global route with ten extra passes; detailed routing from its overflow, stopped in iteration 21 without converging
      - -121.2 (SS alone, placement parasitics)
      - -14,367.0
      - +8.3 (FF alone); +14.0 at SS
      - first pass 2,390; 302 after ten extra passes (252 on one buffer's half across a slice); 1,419 in the first pass with 567a65b's test as a trial
-     - 20,313 router markers after iteration 0, 136 after iteration 6 (still running)
+     - 20,313 router markers after iteration 0, 74 at least (iteration 15), 94 when stopped in iteration 21 (89 shorts on M6); no database written
      - not recorded
      - ``top-r23-slice-crossings.rst``

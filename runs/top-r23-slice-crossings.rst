@@ -139,9 +139,18 @@ fill and decap instances), eight threads, about 22 GB (peak 25.5 GB)::
     4              172        5 min
     5              141        3 min
     6              136        2 min
-    7           (running at 04:02; 135 at 70%)
+    7 to 20     135, 126, 118, 104, 98, 88, 88, 76, 74, 74, 100, 95, 94, 94
 
 Pin access and the router's setup before iteration 0 took about 7 minutes.
+From iteration 13 the router was in its stubborn-tile passes at four to five
+minutes each, and the count had stopped falling (74 at its least, 94 at the
+last). Of the last 94, 89 are shorts on M6, 2 shorts on M5, 2 spacing and 1
+cut spacing. M6 is the layer whose slice obstruction the routing view holds
+as a top-level obstruction. Which nets the shorts are on was not read: the
+router writes its marker report only when it ends. The run was stopped at
+04:45 in iteration 21 of 64, since it was not converging and would not have
+ended inside the session. It wrote no database, so there is no final
+database or GDS of top-r23.
 
 Wire length after iteration 0: 1,538,698 um (M2 689,873, M3 389,985, M4
 256,791, M5 109,961, M6 66,407, M7 25,678); 593,511 vias. Most of iteration

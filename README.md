@@ -59,7 +59,7 @@ records.
 | Top setup at SS, placed | WNS no worse than -50 ps | -215.5 ps with ideal clocks on the signed-off slice's views, on the reset synchronizer's paths into the ingress configuration (1,037 endpoints) (top-r19); -49.5 ps with early slice views (top-r11) | 2f06079, top-r19; 3c276e0, top-r11 | open |
 | Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top registers 468.0 to 826.4 ps at SS after hold repair (top-r23: three clock nets split after the tree's balancing, one of them above a repeater with 36 leaf buffers, 65 ps later); 466.0 to 749.6 ps (top-r21; 477.7 to 761.4 ps in top-r19; placement parasitics; the ingress in the west strip and the north trunk are latest), slice clock pins 366.6 to 367.6 ps plus the slice's 195.4 ps; merge stages balanced inside (free registers delayed to their gated ones) | 6ca783e, top-r23 (`runs/top-r23-slice-crossings.rst`); c2fa2f9, top-r21 (`runs/top-r20-r21.rst`); 2f06079, top-r19 (`runs/top-r19-rebuild.rst`) | open: register tree spread |
 | Top setup and hold after the tree | met | one corner a session, placement parasitics: top-r23 (the slice-crossing buffers put the detour over the slices into the timing) setup -121.2 ps at SS (TNS -14,367.0), hold +14.0 ps at SS and +8.3 ps at FF; top-r21 (clock gates on their leaves, 3,343 hold buffers) setup -64.6 ps at SS, hold +10.9 ps at SS and +9.7 ps at FF; top-r19 (repair in one two-corner session, 13,443 hold buffers) setup -83.5 ps at SS, hold -69.8 ps at SS and -79.9 ps at FF; top-r19b (hold repair one corner a session, 13,907 hold buffers) setup -156.9 ps at SS, hold met at SS and -43.2 ps at FF | 6ca783e, top-r23; c2fa2f9, top-r21; 2f06079, top-r19; a9f11ae, top-r19b | open: SS setup |
-| Top routing | no overflow, clean | top-r23: with the slice-crossing step in the tree and repair stages (13 nets split), the first pass leaves 2,390 and ten extra passes 302 (M4 266; 252 of it on one buffer's half whose loads stand on both sides of a slice), written to its own report as a miss; detailed routing from it: 20,313 markers after iteration 0, 3,655, 3,214, 320, 172, 141 and 136 after iterations 1 to 6, still running when recorded; the wider test of 567a65b (loads on both sides of a slice) takes top-r23's first pass to 1,419 as a trial, not yet run as a stage; earlier: FastRoute's first pass on the routing view after the tree and repair leaves 4,519 (top-r21, repeated exactly by top-r22; `make top-first-pass`); 13 nets drawn across a whole slice with no route inside their boxes hold 3,276 of its 3,947 routing cells without capacity; with a buffer for each in the nearest channel (trial `flow/top/slice_crossings.tcl`, not yet a stage) it leaves 2,564, with 1,999 such cells, and no net without a route in its box, and after five extra passes 629 against 2,147 as built (top-r22); top-r21's extra iterations were stopped at 32 of 50 after 2 h 40 min; 13,678 (top-r19) and 14,341 (top-r19b), against 1,250 on top-r18's placement before the tree; CUGR leaves 35,456 nets with overflow (top-r19); FastRoute's extra iterations on top-r19 ran past two hours without ending; not detail-routed since top-r17's dirty route (92,045 markers) | 6ca783e, top-r23 (`runs/top-r23-slice-crossings.rst`); 0822d4a, top-r22 (`runs/top-r22-rebuild.rst`); c2fa2f9, top-r21 (`runs/top-r20-r21.rst`); 2f06079 and a9f11ae (`runs/top-r19-rebuild.rst`); 1c8fdf7, top-r17 | open: six attempts, pending |
+| Top routing | no overflow, clean | top-r23: with the slice-crossing step in the tree and repair stages (13 nets split), the first pass leaves 2,390 and ten extra passes 302 (M4 266; 252 of it on one buffer's half whose loads stand on both sides of a slice), written to its own report as a miss; detailed routing from it: 20,313 markers after iteration 0, 320 after iteration 3, 74 at least, and 94 when it was stopped in iteration 21 of 64 without converging (89 shorts on M6), with no database written; the wider test of 567a65b (loads on both sides of a slice) takes top-r23's first pass to 1,419 as a trial, not yet run as a stage; earlier: FastRoute's first pass on the routing view after the tree and repair leaves 4,519 (top-r21, repeated exactly by top-r22; `make top-first-pass`); 13 nets drawn across a whole slice with no route inside their boxes hold 3,276 of its 3,947 routing cells without capacity; with a buffer for each in the nearest channel (trial `flow/top/slice_crossings.tcl`, not yet a stage) it leaves 2,564, with 1,999 such cells, and no net without a route in its box, and after five extra passes 629 against 2,147 as built (top-r22); top-r21's extra iterations were stopped at 32 of 50 after 2 h 40 min; 13,678 (top-r19) and 14,341 (top-r19b), against 1,250 on top-r18's placement before the tree; CUGR leaves 35,456 nets with overflow (top-r19); FastRoute's extra iterations on top-r19 ran past two hours without ending; not detail-routed since top-r17's dirty route (92,045 markers) | 6ca783e, top-r23 (`runs/top-r23-slice-crossings.rst`); 0822d4a, top-r22 (`runs/top-r22-rebuild.rst`); c2fa2f9, top-r21 (`runs/top-r20-r21.rst`); 2f06079 and a9f11ae (`runs/top-r19-rebuild.rst`); 1c8fdf7, top-r17 | open: six attempts, pending |
 | Flat timing across both levels, both modes | met | measured on extracted parasitics of the dirty first route: func SS setup -6267.5 ps, hold -1396.5 ps, clock 579.5 to 2244.4 ps (skew 1664.9 ps); in shift mode 74,752 register clock pins had no `clk_test` arrival, because sta passes no rising edge through a clock gate whose SE is held at 1; the script now holds SE at 0 in shift mode (8776d9e) and has not run again (`runs/top-r17-checks.rst`) | 1c8fdf7, top-r17 and slice-r3 | open |
 | Static IR drop per rail, both levels added | at most 2% | slice 0.36% and 0.33% (slice-r4); the top's own drop comes from its sign-off run | slice-r4 | open |
 | Scan shift through every chain | every chain shifts | routed slice: 4 chains, 0 misses; routed top with the slices: 36 chains of up to 3,428 flops, 0 misses (top-r17); top-r21's chains, restitched by clock arrival, on its netlist after hold repair (not routed): 36 chains, 3,684 shift cycles, 0 misses | 1c8fdf7, top-r17, `make scan-shift-sim` (`runs/top-r17-checks.rst`); c2fa2f9, top-r21 (`runs/top-r20-r21.rst`) | closed on top-r17's route; open on a routed top-r21 |
