@@ -426,3 +426,14 @@ placement parasitics. Area is standard-cell area without macros.
      - 19,851 router markers after iteration 0, 209 after iteration 3, 18 after iteration 11 (all M6, ten nets at the slices' right edges, 8 of them on the slices' supply straps); routed database written
      - not recorded
      - ``top-r24-route.rst``
+   * - top-r26 final
+     - a2533fc (route of top-r26)
+     - tmc
+     - routing ECO, final database, GDS; sign-off run (all but mutants and drc), flat timing, scan shift
+     - -125.8 (sign-off, extracted); flat -123.5
+     - -26,938.2 (flat)
+     - -30.7 (sign-off, FF); -32.5 at SS
+     - 9 (global route, unchanged)
+     - 16 router markers after the ECO (M6 at the slices' right edges, 7 on supply straps); DRC of the GDS not run
+     - 7,621.4 (sign-off cell area)
+     - ``top-r26-final.rst``

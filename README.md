@@ -11,6 +11,8 @@ filter, the clock and reset unit and the PLL as a black box.
 
 ![Routed slice: SRAM columns along the west and east edges, the track buffer near the input edge, the claim table in the middle](doc/images/tmc_slice_routed.png)
 
+![Routed top (top-r26, a2533fc): the eight slices in two rows, the PLL at the bottom middle, the top's logic in the north and south strips, the west column and the channels](doc/images/tmc_routed.png)
+
 The slice is signed off: its whole sign-off run ends SIGNOFF PASS (cbf9ab0),
 after a routing ECO and a Vt ECO on the routed slice. The top is not signed
 off yet. Its global routing
@@ -39,7 +41,7 @@ and none over the upper slices (fixed in 78b92ab). With them in place the
 global route left 261 overflow, most of it result nets stepping through the
 slices' edges for want of room in the strip between the rows; a lower
 adjustment on M4 to M7, which carry little, left 9 in two cells (top-r26),
-and detailed routing from it ended with 18 markers, the first routed database of the top since top-r17 (see the table, `runs/top-r24-route.rst`,
+and detailed routing from it ended with 18 markers, the first routed database of the top since top-r17. A routing ECO left 16, and top-r26 went on to its final database and GDS: its scan chains all shift, and its sign-off run (every group but mutants and drc) and flat timing name what is left: the clock tree's insertion delay and skew, SS setup, hold on the slice-to-merge paths, slew on the fixed link buffers and tie nets, VSS drop at the PLL and the 16 markers at the slices' right edges (see the table, `runs/top-r26-final.rst`, `runs/top-r24-route.rst`,
 `runs/top-r23-slice-crossings.rst`,
 `runs/top-r22-rebuild.rst`, `runs/top-r20-r21.rst`, `runs/top-r19-rebuild.rst`, `runs/top-r18-trunk-buffers.rst` and
 `runs/top-r16-r17-merge-stages.rst`). The table gives what is measured, with
@@ -64,15 +66,16 @@ records.
 | Slice utilization | 53% | 53.2% placed; 58.6% routed by the sign-off figure (9,916 um2 of cells with taps and 2,107 um2 of SRAM in a 20,632 um2 core), after the clock tree, hold buffers and the ECOs | slice-r1; cbf9ab0, slice sign-off run | open: the routed figure is over the plan |
 | SLVT share | at most 28% of cells | slice 2.0% after the Vt ECO, top 0% | cbf9ab0 (`5_eco_vt` cell mix), top-r13 | closed |
 | Top setup at SS, placed | WNS no worse than -50 ps | -215.5 ps with ideal clocks on the signed-off slice's views, on the reset synchronizer's paths into the ingress configuration (1,037 endpoints) (top-r19); -49.5 ps with early slice views (top-r11) | 2f06079, top-r19; 3c276e0, top-r11 | open |
-| Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top registers 466.0 to 824.4 ps at SS after hold repair (top-r24, 567a65b; most of the tree arrives between 450 and 700 ps, by unit in `runs/top-r24-route.rst`, so the tree itself is too slow, not only its tail); 468.0 to 826.4 ps (top-r23: three clock nets split after the tree's balancing, one of them above a repeater with 36 leaf buffers, 65 ps later); 466.0 to 749.6 ps (top-r21; 477.7 to 761.4 ps in top-r19; placement parasitics; the ingress in the west strip and the north trunk are latest), slice clock pins 366.6 to 367.6 ps plus the slice's 195.4 ps; merge stages balanced inside (free registers delayed to their gated ones) | 567a65b, top-r24 (`runs/top-r24-route.rst`); 6ca783e, top-r23 (`runs/top-r23-slice-crossings.rst`); c2fa2f9, top-r21 (`runs/top-r20-r21.rst`); 2f06079, top-r19 (`runs/top-r19-rebuild.rst`) | open: insertion delay and register tree spread |
-| Top setup and hold after the tree | met | one corner a session, placement parasitics: top-r24 (the wider slice-crossing test, 15 nets split) setup -141.9 ps at SS (TNS -19,494.7), hold +10.5 ps at SS and +9.6 ps at FF with 3,650 hold buffers, the worst path launched 240 ps after its capture clock; at global route (both corners in one session) top-r26 setup -151.1 ps at SS; top-r23 (the slice-crossing buffers put the detour over the slices into the timing) setup -121.2 ps at SS (TNS -14,367.0), hold +14.0 ps at SS and +8.3 ps at FF; top-r21 (clock gates on their leaves, 3,343 hold buffers) setup -64.6 ps at SS, hold +10.9 ps at SS and +9.7 ps at FF; top-r19 (repair in one two-corner session, 13,443 hold buffers) setup -83.5 ps at SS, hold -69.8 ps at SS and -79.9 ps at FF; top-r19b (hold repair one corner a session, 13,907 hold buffers) setup -156.9 ps at SS, hold met at SS and -43.2 ps at FF | 567a65b, top-r24; 8228c27, top-r26; 6ca783e, top-r23; c2fa2f9, top-r21; 2f06079, top-r19; a9f11ae, top-r19b | open: SS setup |
-| Top routing | no overflow, clean | top-r26: global route 9 overflow (M4 5, M6 4) in two routing cells of capacity 0 at the slices' right edges, with the slices' M6 obstructions in place (78b92ab) and adjustment 0.25 on M2 and M3, 0.10 on M4 to M7 (8228c27); detailed routing from it (twelve iterations, 1 h 46 min at twelve threads) left 18 markers, all on M6 on ten nets at the slices' right edges, 8 of them shorts with the slices' supply straps (`runs/top-r26-route-markers.rpt`); the routing ECO stage on them (c082cb5) was still in its first iteration, about 35 minutes for the whole die, when the session ended, so there is no final database or GDS yet; top-r25 (obstructions in place, 0.25 on every layer): 261 (M6 221; 207 cells of capacity 0 inside the slices, on result nets short of room in the strip between the rows); top-r24 and top-r23 were routed with the upper row's M6 obstructions one slice height too high (32 and 302 overflow; top-r23's detailed routing levelled off at 74 to 100 markers, 89 of the last 94 M6 shorts, top-r24's showed 24 of its obstruction shorts in the north strip where no slice is); earlier: 4,519 first pass (top-r21, top-r22), 13,678 (top-r19); not detail-routed to the end since top-r17's dirty route (92,045 markers) | 8228c27, top-r26; 78b92ab, top-r25; 3edd912, top-r24 (`runs/top-r24-route.rst`); 6ca783e, top-r23 (`runs/top-r23-slice-crossings.rst`); 0822d4a, top-r22; c2fa2f9, top-r21; 1c8fdf7, top-r17 | open |
-| Flat timing across both levels, both modes | met | measured on extracted parasitics of the dirty first route: func SS setup -6267.5 ps, hold -1396.5 ps, clock 579.5 to 2244.4 ps (skew 1664.9 ps); in shift mode 74,752 register clock pins had no `clk_test` arrival, because sta passes no rising edge through a clock gate whose SE is held at 1; the script now holds SE at 0 in shift mode (8776d9e) and has not run again (`runs/top-r17-checks.rst`) | 1c8fdf7, top-r17 and slice-r3 | open |
-| Static IR drop per rail, both levels added | at most 2% | slice 0.36% and 0.33% (slice-r4); the top's own drop comes from its sign-off run | slice-r4 | open |
-| Scan shift through every chain | every chain shifts | routed slice: 4 chains, 0 misses; routed top with the slices: 36 chains of up to 3,428 flops, 0 misses (top-r17); top-r21's chains, restitched by clock arrival, on its netlist after hold repair (not routed): 36 chains, 3,684 shift cycles, 0 misses | 1c8fdf7, top-r17, `make scan-shift-sim` (`runs/top-r17-checks.rst`); c2fa2f9, top-r21 (`runs/top-r20-r21.rst`) | closed on top-r17's route; open on a routed top-r21 |
+| Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | flat across both levels, extracted (top-r26): 402.0 to 699.2 ps at SS, skew 297.2 ps; 259.2 to 469.6 ps at FF, skew 210.4 ps; in shift from `test_clk` 456.5 to 753.7 ps at SS; sign-off port skew 150.7 ps at SS against 49.9 ps; after the tree with placement parasitics the top's registers arrive at 466.0 to 824.4 ps at SS (top-r24), most between 450 and 700 ps by unit (`runs/top-r24-route.rst`), so the tree itself is too slow, not only its tail | a2533fc, top-r26, `make flat-timing` and sign-off run (`runs/top-r26-final.rst`); 567a65b, top-r24 | open: insertion delay and skew |
+| Top setup and hold after the tree | met | sign-off on the routed top-r26 (extracted, one corner at a time): setup -125.8 ps at SS (565 endpoints, the worst from `scan_in[32]` into the ingress's latest-clocked corner), hold -32.5 ps at SS, -25.6 ps at TT, -30.7 ps at FF (the merge stages' slice FIFOs), output hold -2.0 ps at FF; before routing, one corner a session, placement parasitics: top-r24 (the wider slice-crossing test, 15 nets split) setup -141.9 ps at SS (TNS -19,494.7), hold +10.5 ps at SS and +9.6 ps at FF with 3,650 hold buffers, the worst path launched 240 ps after its capture clock; at global route (both corners in one session) top-r26 setup -151.1 ps at SS; top-r23 (the slice-crossing buffers put the detour over the slices into the timing) setup -121.2 ps at SS (TNS -14,367.0), hold +14.0 ps at SS and +8.3 ps at FF; top-r21 (clock gates on their leaves, 3,343 hold buffers) setup -64.6 ps at SS, hold +10.9 ps at SS and +9.7 ps at FF; top-r19 (repair in one two-corner session, 13,443 hold buffers) setup -83.5 ps at SS, hold -69.8 ps at SS and -79.9 ps at FF; top-r19b (hold repair one corner a session, 13,907 hold buffers) setup -156.9 ps at SS, hold met at SS and -43.2 ps at FF | a2533fc, top-r26 sign-off run; 567a65b, top-r24; 8228c27, top-r26; 6ca783e, top-r23; c2fa2f9, top-r21; 2f06079, top-r19; a9f11ae, top-r19b | open: SS setup |
+| Top slew | 0.32 ns | top-r26 sign-off: 667 pins over at SS (worst 0.898 ns), 420 at TT, 372 at FF (0.992 ns): 387 on nets of the fixed BUFx2 link and trunk buffers across long wires, 248 on three tie nets (one TIELO drives 223 inputs across the die) | a2533fc, top-r26 sign-off run | open |
+| Top routing | no overflow, clean | top-r26: global route 9 overflow (M4 5, M6 4) in two routing cells of capacity 0 at the slices' right edges (listed miss); detailed routing (twelve iterations, 1 h 46 min at twelve threads) left 18 markers, and the routing ECO on their ten nets (ten iterations, 1 h 10 min) left 16, all M6 at the slices' right edges, 7 of them shorts with the slices' supply straps; sign-off routing finds the same 16 and 7 shorts on V6; final database and GDS written (`runs/top-r26-final.rst`, `runs/top-r24-route.rst`); earlier: top-r25 261, top-r24 and top-r23 routed with misplaced obstructions, 4,519 first pass (top-r21), 13,678 (top-r19), top-r17's dirty route (92,045 markers) | a2533fc, top-r26 (routed from 8228c27's global route) | open: 9 overflow, 16 markers |
+| Flat timing across both levels, both modes | met | top-r26 with the signed-off slice, extracted: func SS setup -123.5 ps (TNS -26,938.2), hold -34.0 ps at SS and -30.7 ps at FF (the merge stages' slice FIFOs), in both modes; setup met at FF and in shift; every register clocked and every driven net annotated, and the shift mode now finds a `clk_test` arrival at every register (top-r17: 74,752 without) | a2533fc, top-r26, `make flat-timing` (`runs/top-r26-final.rst`) | open: SS setup, hold |
+| Static IR drop per rail, both levels added | at most 2% | slice 0.36% VDD and 0.33% VSS (slice-r4); top (sign-off ir, top-r26): VDD 0.81%, VDDA 0.59%, VSS 8.89% (62.2 mV at the PLL, whose VSS carries the VDDA return); sums 1.17% on VDD and 9.22% on VSS by hand; `make check-targets` needs the rails by name, which the top's final stage gives them since the top-r26 run | slice-r4; a2533fc, top-r26 sign-off run | open: VSS at the PLL |
+| Scan shift through every chain | every chain shifts | routed top-r26 with the routed slices: 36 chains (32 through the slices), 3,684 shift cycles, 0 misses; routed slice: 4 chains, 0 misses | a2533fc, top-r26, `make scan-shift-sim` (`runs/top-r26-final.rst`) | closed |
 | Four-state reset simulation | no control output unknown | slice RTL and top netlist pass, the top on the synthesized netlist of top-r19 (`RESET PASS`) | 2f06079, `make reset-sim` | closed |
-| DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass (cbf9ab0); top: its GDS exists (top-r17) with 92,045 router markers, and its sign-off run was killed for memory before DRC and LVS reported | cbf9ab0, slice sign-off run; 1c8fdf7, top-r17 | open for the top |
-| Full sign-off run of each level | SIGNOFF PASS | slice: SIGNOFF PASS, 27 checks passed (slack, electrical, routing, DRC, LVS, IR, power, gatesim, mutants and coverage among them); top: the run on the dirty first route (top-r17) passed size, design, bench, coverage, mutants, equiv, rtl, gatesim, placement and crossings, left structure open on 25 constant outputs (listed since), and was killed for memory (48 GB) before routing, timing, power, IR, DRC and LVS reported (`runs/top-r17-signoff.rst`) | cbf9ab0, slice sign-off run of the Vt ECO (`runs/slice-r5-eco.rst`); 1c8fdf7, top-r17 | slice closed; top open |
+| DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass (cbf9ab0); top-r26: LVS with the PLL as a black box on its LEF pins finds 0 opens and every port labelled, but 2 supply shorts (the router's markers) and 2,608 n-wells without a tap (the points given lie inside an upper, flipped slice); DRC of the top not run yet | cbf9ab0, slice sign-off run; a2533fc, top-r26 sign-off run | open for the top |
+| Full sign-off run of each level | SIGNOFF PASS | slice: SIGNOFF PASS at cbf9ab0 (27 checks); top-r26 (every group but mutants and drc): SIGNOFF FAIL, 11 checks pass (size, design, bench, coverage, gatesim, equiv, rtl, crossings, placement, goals, lock) and structure, grid, power, corners, parasitics, sdc, constrained and exceptions pass every item but their stale pending rows (removed); open: macros, routing, ir, lvs, slack, clocks, electrical, levels, record; mutants passed separately on the same RTL (3edd912) | cbf9ab0, slice; a2533fc, top-r26 (`runs/top-r26-final.rst`) | slice closed; top open |
 
 Every open item of the sign-off runs stands in `signoff/pending` with its
 figure. The RTL was frozen at commit 872bcf8. A later RTL change needs a
