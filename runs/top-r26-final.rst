@@ -183,3 +183,19 @@ Causes, as far as they were read:
   stage should put the slice's own master back.
 - LVS wells: the five points given lie inside ``u_slice_7`` (an upper,
   flipped slice); the full list was not read.
+
+Supply names
+------------
+
+pdn.tcl names each bump from the net's Tcl handle
+(``_20671852ed550000_p_odb__dbNet_bump_0`` ...), and the final stage's
+``restore_port_net_names`` then gives each supply net the name of one of its
+bumps, since the bumps are its ports. So the run above names VDD, VSS and
+VDDA by those handles, and ``check_targets.py`` finds no ``drop/VDD`` item
+to add to the slice's. The final stage now gives each supply net the one pin
+name that its instances' pins carry and numbers its bumps under it
+(``VDD_bump_0`` ..., ``restore_supply_names`` in ``final.tcl``; "Supply net
+VDD: 470722 pins, 169 bumps", VSS 470,723 and 169, VDDA 1 and 2). Only the
+final stage ran again (``make build/tmc/6_final.gds``, 15:28 to 15:42); pdn.tcl
+still names the bumps by handle in the stages before it, and changing it
+would rerun every stage from the grid on.

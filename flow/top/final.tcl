@@ -20,6 +20,43 @@ foreach net {VDD VSS VDDA} {
 
 restore_port_net_names
 
+# The supply nets keep the names of the pins they join. Their ports are the
+# bumps that pdn.tcl made, so restore_port_net_names has just given each
+# supply net the name of one of its bumps, and pdn.tcl named the bumps from
+# the net's Tcl handle, not its name. Each supply net takes the one pin name
+# of its instances' pins (VDD, VSS, VDDA), and its bumps are numbered under
+# it (VDD_bump_0 ...).
+proc restore_supply_names { } {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    set names [dict create]
+    foreach iterm [$net getITerms] {
+      dict set names [[$iterm getMTerm] getName] 1
+    }
+    if { [dict size $names] != 1 } {
+      utl::error FLW 60 "supply net [$net getName] joins pins of [dict size $names] names: [lrange [dict keys $names] 0 9]"
+    }
+    set name [lindex [dict keys $names] 0]
+    set other [$block findNet $name]
+    if { $other != "NULL" && $other != $net } {
+      utl::error FLW 61 "supply net [$net getName] cannot take the name $name, which net [$other getName] holds"
+    }
+    $net rename $name
+    set index 0
+    foreach bterm [$net getBTerms] {
+      if { ![$bterm rename ${name}_bump_$index] } {
+        utl::error FLW 62 "bump [$bterm getName] of $name cannot be renamed ${name}_bump_$index"
+      }
+      incr index
+    }
+    puts "Supply net $name: [llength [$net getITerms]] pins, $index bumps"
+  }
+}
+restore_supply_names
+
 # Database, DEF and netlist come before extraction, which drops the router's
 # patches.
 write_stage
