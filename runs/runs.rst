@@ -363,7 +363,7 @@ placement parasitics. Area is standard-cell area without macros.
    * - slice-r6
      - 37908c5 (flow of cbf9ab0)
      - tmc_slice
-     - rebuilt on a new machine to GDS and views; repeats slice-r5 and its ECO exactly; sign-off command not rerun
+     - rebuilt on a new machine to GDS and views; repeats slice-r5 and its ECO exactly; whole sign-off run at 8c8201a: SIGNOFF PASS, 28 checks (``top-r26-final.rst``)
      - +10.7
      - 0
      - +2.5 (FF)

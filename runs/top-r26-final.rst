@@ -199,3 +199,83 @@ VDD: 470722 pins, 169 bumps", VSS 470,723 and 169, VDDA 1 and 2). Only the
 final stage ran again (``make build/tmc/6_final.gds``, 15:28 to 15:42); pdn.tcl
 still names the bumps by handle in the stages before it, and changing it
 would rerun every stage from the grid on.
+
+Whole sign-off run of the slice on this build
+---------------------------------------------
+
+The top's ``levels`` check found no run of ``tmc_slice`` that had judged the
+slice GDS of this machine (slice-r6, the rebuild of slice-r5 that repeats it
+exactly), since the slice's whole run at ``cbf9ab0`` was made on the earlier
+build. ``signoff run signoff/tmc_slice.toml -j 4 --out build/signoff/tmc_slice``
+at ``8c8201a`` (15:27 to 16:20, beside the top's second run)::
+
+    PASS  drc          3 of 3 items passed, 3076 s
+    PASS  mutants      2 of 2 items passed, 3139 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=9915.5 wire_length_um=4.0132e+05 power_mw=84.779
+             period_ns=0.998 setup_slack_ns=0.010701 hold_slack_ns=0.002525 ...
+    SIGNOFF PASS tmc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The slice's DRC ran in windows of about 9 MB of GDS, four at a time, from
+15:29 to 16:16 (47 minutes for the slice).
+
+DRC of the top
+--------------
+
+Not run. A run of ``--only drc`` on the top's GDS (232 MB, the eight slices
+merged in) was started at 16:22 beside the top's second run and stopped by
+hand at 16:33, still exporting the layout, once the slice's DRC figures were
+read: the top holds about nine slices' worth of layout, so at the slice's
+rate its DRC would need several hours, more than was left of the session.
+The top's ``drc`` stays pending, to be run alone with the whole run.
+
+Second sign-off run, with the supply names
+------------------------------------------
+
+``signoff run signoff/tmc.toml --only <every group but mutants and drc> -j 3
+--record --out build/signoff/tmc`` at ``8c8201a`` on the final database
+rewritten with the supply names (15:43 to 17:04), beside the slice's whole
+run::
+
+    SIGNOFF FAIL tmc (not signed off): 19 passed; failed: record; open: macros,
+    routing, ir, lvs, slack, clocks, electrical, levels; not applicable: frozen,
+    antenna, rebuilt, faults; not run: mutants, drc
+
+Every figure is the first run's; the rails now read ``drop/VSS: 8.8927 % (at
+most 1.4), 62.2 mV at u_pll (341.33, 15.08)``, with VDD and VDDA passing, and
+the shorts ``VDD to link_entry_648_channel to net19109 to res_data[681], VSS
+to link_entry_153_channel to u_merge_1/net19441``. The routing check took
+4,784 s of the run. ``record`` wrote the top's 16 figures to
+``runs/signoff.csv`` (committed) and failed only on its pending row, now
+removed. ``levels`` ran before the slice's whole run had ended; run again
+alone afterwards (``--only levels --out build/signoff/tmc-levels``) it found
+the slice's run and failed only on its pending row, now removed.
+
+Targets that sign-off does not measure
+--------------------------------------
+
+``make check-targets`` on the final databases and these two runs' reports
+(``build/checks/check_targets.txt``)::
+
+    PASS utilization: slice 58.6% of the core (target 53%, band 45 to 60%)
+    PASS routing_layers: slice: 67901 routed signal nets, 0 above M6
+    PASS routing_layers: top: 52228 routed signal nets, 0 above M7
+    PASS supply_layers: M8 carries VDD, VDDA, VSS
+    PASS supply_layers: M9 carries VDD, VDDA, VSS
+    PASS vdda: 1 pins on VDDA, 0 of them not VDDA pins, 0 VDDA pins on VDD
+    PASS vdda: 2983 VDDA shapes, 0 touching VDD
+    PASS slvt: slice: 1349 of 66655 cells (2.0%, at most 28%)
+    PASS slvt: top: 0 of 50983 cells (0.0%, at most 28%)
+    PASS slvt: all levels (8 slices): 10792 of 584223 cells (1.8%)
+    PASS ir_drop: VDD: slice 0.361% + top 0.81% = 1.17% (at most 2%)
+    MISS ir_drop: VSS: slice 0.325% + top 8.89% = 9.22% (at most 2%)
+    PASS ir_drop: VDDA: slice 0% + top 0.587% = 0.587% (at most 2%)
+    1 misses
+
+The first run of the script on the final databases read the slice at 95.6%:
+its utilization counted the fill and decap cells that fill every row of a
+final database. It now leaves out CORE SPACER cells (``check_targets.py``),
+reads 58.6%, as sign-off's placement figure does (cells, taps and SRAMs),
+and still fails the too-full slice of ``make check-targets-bad`` (140.0%).
+The plan's 53% is within the check's band; the routed figure stays above the
+plan (README).

@@ -46,7 +46,10 @@ def load(path, lefs):
 
 
 def utilization(block):
-    used = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts())
+    """Cells, taps and macros over the core; fill and decap cells (CORE SPACER) aside, since the
+    final database has every row filled."""
+    used = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts()
+               if i.getMaster().getType() != "CORE_SPACER")
     return used / block.getCoreArea().area()
 
 

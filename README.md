@@ -63,7 +63,7 @@ records.
 | Slice setup and hold, SS and FF, extracted | met | setup +10.7 ps at SS, hold +2.5 ps at FF (sign-off); a Vt ECO on the routed database moved 106 cells on the result buffer's read path one Vt down, with no wire changed (the corrected routing ECO had left -14.0 ps on 6 endpoints) | cbf9ab0, slice sign-off run of the Vt ECO (`runs/slice-r5-eco.rst`) | closed |
 | Slice IR drop | 0.6% (the slice's share of 2%) | 0.36% VDD, 0.33% VSS with the denser grid (slice-r3: 1.65% and 1.70%) | 1181d56, slice-r4; passes in the whole sign-off run of slice-r5 | closed at the slice level |
 | Slice slew | 0.32 ns | met (electrical passes at every corner and in both modes); 0.433 ns on 1,874 pins before the routing ECO (slice-r5) | cbf9ab0, slice sign-off run of the Vt ECO | closed |
-| Slice utilization | 53% | 53.2% placed; 58.6% routed by the sign-off figure (9,916 um2 of cells with taps and 2,107 um2 of SRAM in a 20,632 um2 core), after the clock tree, hold buffers and the ECOs | slice-r1; cbf9ab0, slice sign-off run | open: the routed figure is over the plan |
+| Slice utilization | 53% | 53.2% placed; 58.6% routed by the sign-off figure (9,916 um2 of cells with taps and 2,107 um2 of SRAM in a 20,632 um2 core), after the clock tree, hold buffers and the ECOs | slice-r1; cbf9ab0, slice sign-off run; `make check-targets` 58.6% at 8c8201a (within its 45 to 60% band) | open: the routed figure is over the plan |
 | SLVT share | at most 28% of cells | slice 2.0% after the Vt ECO, top 0% | cbf9ab0 (`5_eco_vt` cell mix), top-r13 | closed |
 | Top setup at SS, placed | WNS no worse than -50 ps | -215.5 ps with ideal clocks on the signed-off slice's views, on the reset synchronizer's paths into the ingress configuration (1,037 endpoints) (top-r19); -49.5 ps with early slice views (top-r11) | 2f06079, top-r19; 3c276e0, top-r11 | open |
 | Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | flat across both levels, extracted (top-r26): 402.0 to 699.2 ps at SS, skew 297.2 ps; 259.2 to 469.6 ps at FF, skew 210.4 ps; in shift from `test_clk` 456.5 to 753.7 ps at SS; sign-off port skew 150.7 ps at SS against 49.9 ps; after the tree with placement parasitics the top's registers arrive at 466.0 to 824.4 ps at SS (top-r24), most between 450 and 700 ps by unit (`runs/top-r24-route.rst`), so the tree itself is too slow, not only its tail | a2533fc, top-r26, `make flat-timing` and sign-off run (`runs/top-r26-final.rst`); 567a65b, top-r24 | open: insertion delay and skew |
@@ -71,11 +71,11 @@ records.
 | Top slew | 0.32 ns | top-r26 sign-off: 667 pins over at SS (worst 0.898 ns), 420 at TT, 372 at FF (0.992 ns): 387 on nets of the fixed BUFx2 link and trunk buffers across long wires, 248 on three tie nets (one TIELO drives 223 inputs across the die) | a2533fc, top-r26 sign-off run | open |
 | Top routing | no overflow, clean | top-r26: global route 9 overflow (M4 5, M6 4) in two routing cells of capacity 0 at the slices' right edges (listed miss); detailed routing (twelve iterations, 1 h 46 min at twelve threads) left 18 markers, and the routing ECO on their ten nets (ten iterations, 1 h 10 min) left 16, all M6 at the slices' right edges, 7 of them shorts with the slices' supply straps; sign-off routing finds the same 16 and 7 shorts on V6; final database and GDS written (`runs/top-r26-final.rst`, `runs/top-r24-route.rst`); earlier: top-r25 261, top-r24 and top-r23 routed with misplaced obstructions, 4,519 first pass (top-r21), 13,678 (top-r19), top-r17's dirty route (92,045 markers) | a2533fc, top-r26 (routed from 8228c27's global route) | open: 9 overflow, 16 markers |
 | Flat timing across both levels, both modes | met | top-r26 with the signed-off slice, extracted: func SS setup -123.5 ps (TNS -26,938.2), hold -34.0 ps at SS and -30.7 ps at FF (the merge stages' slice FIFOs), in both modes; setup met at FF and in shift; every register clocked and every driven net annotated, and the shift mode now finds a `clk_test` arrival at every register (top-r17: 74,752 without) | a2533fc, top-r26, `make flat-timing` (`runs/top-r26-final.rst`) | open: SS setup, hold |
-| Static IR drop per rail, both levels added | at most 2% | slice 0.36% VDD and 0.33% VSS (slice-r4); top (sign-off ir, top-r26): VDD 0.81%, VDDA 0.59%, VSS 8.89% (62.2 mV at the PLL, whose VSS carries the VDDA return); sums 1.17% on VDD and 9.22% on VSS by hand; `make check-targets` needs the rails by name, which the top's final stage gives them since the top-r26 run | slice-r4; a2533fc, top-r26 sign-off run | open: VSS at the PLL |
+| Static IR drop per rail, both levels added | at most 2% | `make check-targets` on the slice's and top-r26's sign-off runs: VDD 0.361% + 0.81% = 1.17%, VDDA 0% + 0.587%, VSS 0.325% + 8.89% = 9.22% (62.2 mV at the PLL, whose VSS carries the VDDA return) | 8c8201a, slice and top-r26 sign-off runs (`runs/top-r26-final.rst`) | open: VSS at the PLL |
 | Scan shift through every chain | every chain shifts | routed top-r26 with the routed slices: 36 chains (32 through the slices), 3,684 shift cycles, 0 misses; routed slice: 4 chains, 0 misses | a2533fc, top-r26, `make scan-shift-sim` (`runs/top-r26-final.rst`) | closed |
 | Four-state reset simulation | no control output unknown | slice RTL and top netlist pass, the top on the synthesized netlist of top-r19 (`RESET PASS`) | 2f06079, `make reset-sim` | closed |
 | DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass (cbf9ab0); top-r26: LVS with the PLL as a black box on its LEF pins finds 0 opens and every port labelled, but 2 supply shorts (the router's markers) and 2,608 n-wells without a tap (the points given lie inside an upper, flipped slice); DRC of the top not run yet | cbf9ab0, slice sign-off run; a2533fc, top-r26 sign-off run | open for the top |
-| Full sign-off run of each level | SIGNOFF PASS | slice: SIGNOFF PASS at cbf9ab0 (27 checks); top-r26 (every group but mutants and drc): SIGNOFF FAIL, 11 checks pass (size, design, bench, coverage, gatesim, equiv, rtl, crossings, placement, goals, lock) and structure, grid, power, corners, parasitics, sdc, constrained and exceptions pass every item but their stale pending rows (removed); open: macros, routing, ir, lvs, slack, clocks, electrical, levels, record; mutants passed separately on the same RTL (3edd912) | cbf9ab0, slice; a2533fc, top-r26 (`runs/top-r26-final.rst`) | slice closed; top open |
+| Full sign-off run of each level | SIGNOFF PASS | slice: SIGNOFF PASS, 28 checks, on this build's slice GDS (slice-r6; 8c8201a) as at cbf9ab0; top-r26 (every group but mutants and drc, 8c8201a): SIGNOFF FAIL with 19 checks passed (lock, size, design, structure, equiv, crossings, placement, bench, coverage, grid, parasitics, corners, power, gatesim, rtl, exceptions, constrained, sdc, goals; levels too, run again after the slice's run); open: macros, routing, ir, lvs, slack, clocks, electrical; mutants passed separately on the same RTL (3edd912); the top's DRC not run (about nine slices' worth of layout at the slice's 47 minutes) | 8c8201a, slice and top-r26 runs (`runs/top-r26-final.rst`) | slice closed; top open |
 
 Every open item of the sign-off runs stands in `signoff/pending` with its
 figure. The RTL was frozen at commit 872bcf8. A later RTL change needs a
