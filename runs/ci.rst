@@ -89,3 +89,7 @@ nothing larger may share the machine with CI.
 A fresh clone of 0d0e684, with the top's mutant check left to its whole
 sign-off run and the top's clock tree stage running beside it: ``9 passed,
 0 failed`` in 1,091 s (18.2 minutes), ``rc=0``.
+
+A fresh clone of fb19f37, ``.ci/run`` with an empty HOME and nothing else
+running: ``9 passed, 0 failed`` in 1,088 s (18.1 minutes; user 51 min 53 s).
+The margin to the 20 minutes stays under two minutes on this machine.
