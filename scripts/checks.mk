@@ -14,11 +14,12 @@ CHECK_TOP_FINAL ?= $(BUILD)/tmc/6_final.odb
 CHECK_REPORTS ?= $(BUILD)/signoff
 
 .PHONY: checks checks-bad scan-shift-sim scan-shift-sim-bad reset-sim reset-sim-bad \
-  flat-timing flat-timing-estimate flat-timing-bad check-targets check-targets-bad
+  flat-timing flat-timing-estimate flat-timing-bad check-targets check-targets-bad \
+  check-wells check-wells-bad
 
-checks: scan-shift-sim reset-sim flat-timing check-targets
+checks: scan-shift-sim reset-sim flat-timing check-targets check-wells
 
-checks-bad: scan-shift-sim-bad reset-sim-bad flat-timing-bad check-targets-bad
+checks-bad: scan-shift-sim-bad reset-sim-bad flat-timing-bad check-targets-bad check-wells-bad
 
 # Scan shift simulation on the routed netlists. The top runs in Verilator
 # because Icarus needs most of an hour for its chains.
@@ -125,3 +126,25 @@ check-targets-bad:
 	  grep -q "^MISS $$item" $(CHECKS_BUILD)/check_targets_bad.txt \
 	    || { echo "check_targets missed the fault $$item"; exit 1; }; done
 	grep -q '^PASS ir_drop: VDDA: slice 0% + top 0.4%' $(CHECKS_BUILD)/check_targets_bad.txt
+
+# Well taps, read flat through both levels and every orientation. It stands in
+# for the sign-off wells item at the top, which finds untapped wells inside the
+# mirrored slices that the same check passes in the slice's own layout.
+CHECK_SLICE_GDS ?= $(BUILD)/tmc_slice/6_final.gds
+CHECK_TOP_GDS ?= $(BUILD)/tmc/6_final.gds
+check-wells:
+	@mkdir -p $(CHECKS_BUILD)
+	status=0; \
+	$(PYTHON_EXE) scripts/check_wells.py $(CHECK_SLICE_GDS) | tee $(CHECKS_BUILD)/check_wells.txt || status=1; \
+	$(PYTHON_EXE) scripts/check_wells.py $(CHECK_TOP_GDS) | tee -a $(CHECKS_BUILD)/check_wells.txt || status=1; \
+	exit $$status
+
+# A block with an untapped row, placed as drawn and mirrored, under a top
+# with an untapped row of its own: three misses, and none from the mirror
+check-wells-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	$(PYTHON_EXE) tests/cases/wells_faults.py $(CHECKS_BUILD)/bad/wells_faults.gds
+	if $(PYTHON_EXE) scripts/check_wells.py $(CHECKS_BUILD)/bad/wells_faults.gds > $(CHECKS_BUILD)/check_wells_bad.txt; then \
+	  echo "check_wells passed a layout with untapped wells"; exit 1; fi
+	cat $(CHECKS_BUILD)/check_wells_bad.txt
+	grep -q '^MISS wells: 3 of 5 n-wells' $(CHECKS_BUILD)/check_wells_bad.txt
