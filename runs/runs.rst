@@ -437,3 +437,14 @@ placement parasitics. Area is standard-cell area without macros.
      - 16 router markers after the ECO (M6 at the slices' right edges, 7 on supply straps); DRC of the GDS not run
      - 7,621.4 (sign-off cell area)
      - ``top-r26-final.rst``
+   * - top-r26 whole sign-off run
+     - be34df6 (final database of 8c8201a)
+     - tmc
+     - every sign-off group in one run, mutants and DRC included: SIGNOFF OPEN, 21 groups passed
+     - -125.8 (sign-off, extracted)
+     - not recorded
+     - -30.7 (sign-off, FF); -32.5 at SS
+     - 9 (global route, unchanged)
+     - on 608 of 3,036 windows: M4.W.3 4,566, M9.W.5 86, M6.AUX.3 14
+     - 7,621.4 (sign-off cell area)
+     - ``top-r26-signoff-full.rst``

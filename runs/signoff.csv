@@ -10,7 +10,7 @@ tmc,exceptions,9
 tmc,hold_slack_ns,-0.032498
 tmc,max_delays_ns,0.998
 tmc,period_ns,24.95
-tmc,power_mw,24.9576
+tmc,power_mw,703.188
 tmc,setup_slack_ns,-0.125802
 tmc,synth_cells,33038
 tmc,timed_endpoints,42247

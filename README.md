@@ -41,7 +41,7 @@ and none over the upper slices (fixed in 78b92ab). With them in place the
 global route left 261 overflow, most of it result nets stepping through the
 slices' edges for want of room in the strip between the rows; a lower
 adjustment on M4 to M7, which carry little, left 9 in two cells (top-r26),
-and detailed routing from it ended with 18 markers, the first routed database of the top since top-r17. A routing ECO left 16, and top-r26 went on to its final database and GDS: its scan chains all shift, and its sign-off run (every group but mutants and drc) and flat timing name what is left: the clock tree's insertion delay and skew, SS setup, hold on the slice-to-merge paths, slew on the fixed link buffers and tie nets, VSS drop at the PLL and the 16 markers at the slices' right edges (see the table, `runs/top-r26-final.rst`, `runs/top-r24-route.rst`,
+and detailed routing from it ended with 18 markers, the first routed database of the top since top-r17. A routing ECO left 16, and top-r26 went on to its final database and GDS: its scan chains all shift, and its whole sign-off run (every group, mutants and DRC included; SIGNOFF OPEN, 21 groups passed) and flat timing name what is left: the clock tree's insertion delay and skew, SS setup, hold on the slice-to-merge paths, slew on the fixed link buffers and tie nets, VDD drop over the slices and VSS drop at the PLL, the 16 markers at the slices' right edges, M4 width markers where the top's M4 meets the slices' and the M9 bump pins over M9's width limit (see the table, `runs/top-r26-signoff-full.rst`, `runs/top-r26-final.rst`, `runs/top-r24-route.rst`,
 `runs/top-r23-slice-crossings.rst`,
 `runs/top-r22-rebuild.rst`, `runs/top-r20-r21.rst`, `runs/top-r19-rebuild.rst`, `runs/top-r18-trunk-buffers.rst` and
 `runs/top-r16-r17-merge-stages.rst`). The table gives what is measured, with
@@ -51,7 +51,7 @@ records.
 | Target | Required | Measured | Commit, run | Status |
 | --- | --- | --- | --- | --- |
 | Function, 12 bench runs on the RTL | all pass | all pass at both levels; on the slice's netlists too (gatesim) | 7b4e08d, slice sign-off run; CI | closed |
-| Mutants (all modules, control logic) | 26 of 30, 14 of 20 | top 28/30 and 16/20; slice 28/30 (27/30 by its own bench) and 20/20; the six top and two slice survivors left are explained in `runs/mutants-survivors.rst` | 63c4802, `signoff run --only mutants` at each level | closed |
+| Mutants (all modules, control logic) | 26 of 30, 14 of 20 | top 28/30 and 16/20; slice 28/30 (27/30 by its own bench) and 20/20; the six top and two slice survivors left are explained in `runs/mutants-survivors.rst` | 63c4802, `signoff run --only mutants` at each level; the top's mutants pass again in its whole run (be34df6, `runs/top-r26-signoff-full.rst`) | closed |
 | Coverage, lines and branches | 90% | top 100% and 99.5%; slice 100% and 99.1% | 8a0e9e3; slice sign-off run passes coverage | closed |
 | Event interval | at most 450 cycles | 450 | 7b4e08d, slice sign-off run (bench `workload`) | closed |
 | Output latency, last input beat to trailer | at most 600 cycles | 472 | 7b4e08d, slice sign-off run | closed |
@@ -71,11 +71,11 @@ records.
 | Top slew | 0.32 ns | top-r26 sign-off: 667 pins over at SS (worst 0.898 ns), 420 at TT, 372 at FF (0.992 ns): 387 on nets of the fixed BUFx2 link and trunk buffers across long wires, 248 on three tie nets (one TIELO drives 223 inputs across the die) | a2533fc, top-r26 sign-off run | open |
 | Top routing | no overflow, clean | top-r26: global route 9 overflow (M4 5, M6 4) in two routing cells of capacity 0 at the slices' right edges (listed miss); detailed routing (twelve iterations, 1 h 46 min at twelve threads) left 18 markers, and the routing ECO on their ten nets (ten iterations, 1 h 10 min) left 16, all M6 at the slices' right edges, 7 of them shorts with the slices' supply straps; sign-off routing finds the same 16 and 7 shorts on V6; final database and GDS written (`runs/top-r26-final.rst`, `runs/top-r24-route.rst`); earlier: top-r25 261, top-r24 and top-r23 routed with misplaced obstructions, 4,519 first pass (top-r21), 13,678 (top-r19), top-r17's dirty route (92,045 markers) | a2533fc, top-r26 (routed from 8228c27's global route) | open: 9 overflow, 16 markers |
 | Flat timing across both levels, both modes | met | top-r26 with the signed-off slice, extracted: func SS setup -123.5 ps (TNS -26,938.2), hold -34.0 ps at SS and -30.7 ps at FF (the merge stages' slice FIFOs), in both modes; setup met at FF and in shift; every register clocked and every driven net annotated, and the shift mode now finds a `clk_test` arrival at every register (top-r17: 74,752 without) | a2533fc, top-r26, `make flat-timing` (`runs/top-r26-final.rst`) | open: SS setup, hold |
-| Static IR drop per rail, both levels added | at most 2% | `make check-targets` on the slice's and top-r26's sign-off runs: VDD 0.361% + 0.81% = 1.17%, VDDA 0% + 0.587%, VSS 0.325% + 8.89% = 9.22% (62.2 mV at the PLL, whose VSS carries the VDDA return) | 8c8201a, slice and top-r26 sign-off runs (`runs/top-r26-final.rst`) | open: VSS at the PLL |
+| Static IR drop per rail, both levels added | at most 2% | `make check-targets` on the slice's whole run and the top's whole run: VDD 0.361% + 2.97% = 3.33% (20.8 mV at `u_slice_5`, each slice drawing the 84.78 mW of its own run; the earlier top runs had no slice run to read and gave 0.81%), VSS 0.325% + 8.91% = 9.23% (62.3 mV at the PLL, whose VSS carries the VDDA return), VDDA 0% + 0.587% | be34df6, slice whole run and top-r26 whole run (`runs/top-r26-signoff-full.rst`) | open: VDD over the slices, VSS at the PLL |
 | Scan shift through every chain | every chain shifts | routed top-r26 with the routed slices: 36 chains (32 through the slices), 3,684 shift cycles, 0 misses; routed slice: 4 chains, 0 misses | a2533fc, top-r26, `make scan-shift-sim` (`runs/top-r26-final.rst`) | closed |
 | Four-state reset simulation | no control output unknown | slice RTL and top netlist pass, the top on the synthesized netlist of top-r19 (`RESET PASS`) | 2f06079, `make reset-sim` | closed |
-| DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass (cbf9ab0); top-r26: LVS with the PLL as a black box on its LEF pins finds 0 opens and every port labelled, but 2 supply shorts (the router's markers) and 2,608 n-wells without a tap (the points given lie inside an upper, flipped slice); DRC of the top not run yet | cbf9ab0, slice sign-off run; a2533fc, top-r26 sign-off run | open for the top |
-| Full sign-off run of each level | SIGNOFF PASS | slice: SIGNOFF PASS, 28 checks, on this build's slice GDS (slice-r6; 8c8201a) as at cbf9ab0; top-r26 (every group but mutants and drc, 8c8201a): SIGNOFF FAIL with 19 checks passed (lock, size, design, structure, equiv, crossings, placement, bench, coverage, grid, parasitics, corners, power, gatesim, rtl, exceptions, constrained, sdc, goals; levels too, run again after the slice's run); open: macros, routing, ir, lvs, slack, clocks, electrical; mutants passed separately on the same RTL (3edd912); the top's DRC not run (about nine slices' worth of layout at the slice's 47 minutes) | 8c8201a, slice and top-r26 runs (`runs/top-r26-final.rst`) | slice closed; top open |
+| DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass (cbf9ab0); top-r26 whole run: DRC on the run's 608 of 3,036 windows finds M4.W.3 4,566 (where the top's M4 meets the slices'), M9.W.5 86 (the 10 um M9 bump pins) and M6.AUX.3 14 (the router's M6 markers); LVS with the PLL as a black box on its LEF pins finds 0 of 52,510 nets open and every port labelled, but 2 supply shorts (the router's markers); its wells item counts the slices' 8 x 326 n-wells as untapped (a tool row: the slice's own run passes the same layout), and `make check-wells`, reading the GDS flat, finds all 5,629 of the top's n-wells tapped | cbf9ab0, slice sign-off run; be34df6, top-r26 whole run (`runs/top-r26-signoff-full.rst`) | open for the top |
+| Full sign-off run of each level | SIGNOFF PASS | slice: SIGNOFF PASS, 28 checks, on this build's slice GDS (slice-r6; 8c8201a) as at cbf9ab0; top-r26, whole run with every group (mutants and DRC included, 1 h 50 min at 14 cores): SIGNOFF OPEN, 21 groups passed (lock, size, structure, design, equiv, placement, crossings, bench, power, coverage, grid, parasitics, corners, exceptions, constrained, sdc, rtl, gatesim, mutants, levels, goals); open: macros, routing, ir, drc, lvs, slack, clocks, electrical, each on `signoff/pending` with its figure | 8c8201a, slice run; be34df6, top-r26 whole run (`runs/top-r26-signoff-full.rst`) | slice closed; top open |
 
 Every open item of the sign-off runs stands in `signoff/pending` with its
 figure. The RTL was frozen at commit 872bcf8. A later RTL change needs a
@@ -116,12 +116,25 @@ sign-off command `signoff`, which is the project's sign-off: only its verdict
 SIGNOFF PASS at every level, with our own scripts passing, signs the design
 off.
 
+One item of the command cannot serve the top as it stands: its LVS wells
+item counts every n-well inside the slices as untapped (2,608, the slices'
+8 x 326), though the slices are traced to their pins and not checked inside,
+and the slice's own run passes the same layout. It stays open in
+`signoff/pending` as a row whose reason starts with 'tool:', and our own
+`make check-wells` stands in: it reads the GDS flat through both levels and
+every orientation and fails on any n-well that no tap reaches
+(`make check-wells-bad` shows it failing on a small layout with a mirrored
+block; `runs/top-r26-signoff-full.rst`).
+
 ## Building and testing
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each and then our own checks, and ends with a line per step. Each level's
 thread count is fixed (`SLICE_THREADS`, `TOP_THREADS`), because a run
-repeats exactly only at one count.
+repeats exactly only at one count. The top's whole sign-off run needs about
+54 GB of memory at its peak (the mutants' Yosys proof) and most of two hours
+at 14 cores, most of it DRC; on a 47 GB machine it ran on added swap space
+(`runs/top-r26-signoff-full.rst`).
 
 `make top-first-pass` runs FastRoute's first pass alone on the top's routing
 view (about two minutes) and lists the nets drawn over routing cells without
