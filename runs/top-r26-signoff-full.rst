@@ -79,17 +79,31 @@ The markers of the 608 windows (``drc/window*.lyrdb`` of the run) were
 counted by rule and by x position:
 
 - M9.W.5 (M9 at most 2 um wide): 86 markers (353 window hits), each a 6 x 6
-  um square centred on a bump: the core of the 10 x 10 um M9 pin that the
+  um square centred on one of the 340 bumps: the core of the 10 x 10 um M9 pin that the
   grid stage (``flow/top/pdn.tcl``, ``bump_size``) draws for each bump on its
   1.6 um strap. The bump pins must be no wider than 2 um, for instance
   1.6 um along the strap; that is a change of the top's grid stage.
 - M4.W.3 (an M4 vertical width may not be an even multiple of the minimum
-  width): 5,960 window hits, all within about 10 um of a slice's left or
-  right edge (x 176 to 205, 332 to 361, 489 to 496 um) or along the slices'
-  middle (x 109 to 116, 265 to 269, 421 to 429 um), where the top's M4 meets
-  the slices' M4. The slice's own DRC passes, so the widths arise where the
-  top's wires overlap the slice's pins and edge shapes. Not yet traced to
-  single shapes.
+  width): 4,566 markers (5,960 window hits), at x positions that match the
+  slices' register files (fakeregfile_64x64: at x 0.5 to 8.9, 68.2 to 76.5
+  and 135.8 to 144.2 um of each slice). The first, (338.50, 204.77) um, is
+  the M4 enclosure (0.216 x 0.096 um) of a via array of the slice's grid
+  (``VIA_via4_5_216_96_2_1_250_58``) over ``u_bank_s3_odd.u_ram`` of
+  ``u_slice_1``. The register file has no layout: its M4 pins exist only in
+  its LEF. The slice's own run takes it "as its LEF pins", so there the
+  enclosures merge with the pins and the slice passes M4.W.3; the top's run
+  takes only the cells placed at its own level so (its note names
+  ``tmc_pll`` alone), and the same enclosures stand alone, 0.096 um high, an
+  even multiple of 0.024. ``make check-nested-blackbox`` maps every marker
+  of the rule into its slice (the upper row mirrored) and finds all 4,566 on
+  a register file's footprint::
+
+      PASS M4.W.3: all 4566 markers lie on the footprints of the 9 fakeregfile_64x64 in each of the 8 tmc_slice instances
+
+  The item stays open as a 'tool:' row; the check stands in, and ``make
+  check-nested-blackbox-bad`` shows it failing on a marker off the
+  register files (and passing one on a mirrored slice's). On the same
+  marker list it rejects M9.W.5 (77 of 86 off the register files).
 - M6.AUX.3 (M6 may not bend): 14 markers, at the same points as the routing
   markers at x 340.5 to 340.8 um.
 

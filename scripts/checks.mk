@@ -15,11 +15,11 @@ CHECK_REPORTS ?= $(BUILD)/signoff
 
 .PHONY: checks checks-bad scan-shift-sim scan-shift-sim-bad reset-sim reset-sim-bad \
   flat-timing flat-timing-estimate flat-timing-bad check-targets check-targets-bad \
-  check-wells check-wells-bad
+  check-wells check-wells-bad check-nested-blackbox check-nested-blackbox-bad
 
-checks: scan-shift-sim reset-sim flat-timing check-targets check-wells
+checks: scan-shift-sim reset-sim flat-timing check-targets check-wells check-nested-blackbox
 
-checks-bad: scan-shift-sim-bad reset-sim-bad flat-timing-bad check-targets-bad check-wells-bad
+checks-bad: scan-shift-sim-bad reset-sim-bad flat-timing-bad check-targets-bad check-wells-bad check-nested-blackbox-bad
 
 # Scan shift simulation on the routed netlists. The top runs in Verilator
 # because Icarus needs most of an hour for its chains.
@@ -148,3 +148,25 @@ check-wells-bad:
 	  echo "check_wells passed a layout with untapped wells"; exit 1; fi
 	cat $(CHECKS_BUILD)/check_wells_bad.txt
 	grep -q '^MISS wells: 3 of 5 n-wells' $(CHECKS_BUILD)/check_wells_bad.txt
+
+# The top's M4.W.3 markers against the register files nested in the slices,
+# which the top's DRC reads as empty cells without their LEF pins. It reads
+# the marker list of the top's sign-off run.
+CHECK_TOP_DRC ?= $(CHECK_REPORTS)/tmc/drc/violations.txt
+NESTED_ARGS = --rule M4.W.3 --slice tmc_slice --blackbox fakeregfile_64x64 --blackbox-size 8.36 28.0
+check-nested-blackbox:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/check_nested_blackbox_markers.py $(NESTED_ARGS) --markers $(CHECK_TOP_DRC) \
+	  --top-def $(TOP_BUILD)/6_final.def --slice-def $(SLICE_BUILD)/6_final.def \
+	  | tee $(CHECKS_BUILD)/check_nested_blackbox.txt; exit $${PIPESTATUS[0]}
+
+# Three markers, one of them off the register files, one on a mirrored slice
+NESTED_FAULTS := tests/cases/nested_blackbox_faults
+check-nested-blackbox-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	if python3 scripts/check_nested_blackbox_markers.py $(NESTED_ARGS) --markers $(NESTED_FAULTS)/markers.txt \
+	  --top-def $(NESTED_FAULTS)/top.def --slice-def $(NESTED_FAULTS)/slice.def > $(CHECKS_BUILD)/check_nested_blackbox_bad.txt; then \
+	  echo "check_nested_blackbox_markers passed a marker off the register files"; exit 1; fi
+	cat $(CHECKS_BUILD)/check_nested_blackbox_bad.txt
+	grep -q '^MISS M4.W.3: 1 of 3 markers' $(CHECKS_BUILD)/check_nested_blackbox_bad.txt
+	grep -q '12.000,160.048' $(CHECKS_BUILD)/check_nested_blackbox_bad.txt

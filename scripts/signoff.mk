@@ -8,7 +8,7 @@ SIGNOFF_LOGS = $(SIGNOFF_BUILD)/steps
 # top.mk falls back to the placeholder slice without them. It is skipped when
 # the slice's flow fails, because it would only rerun that flow.
 SIGNOFF_STEPS := signoff-slice-flow signoff-top-flow signoff-slice-run signoff-top-run \
-  scan-shift-sim reset-sim flat-timing check-targets check-wells
+  scan-shift-sim reset-sim flat-timing check-targets check-wells check-nested-blackbox
 
 # A dry run (make -n) lists every step's commands and judges none.
 signoff_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))

@@ -41,7 +41,7 @@ and none over the upper slices (fixed in 78b92ab). With them in place the
 global route left 261 overflow, most of it result nets stepping through the
 slices' edges for want of room in the strip between the rows; a lower
 adjustment on M4 to M7, which carry little, left 9 in two cells (top-r26),
-and detailed routing from it ended with 18 markers, the first routed database of the top since top-r17. A routing ECO left 16, and top-r26 went on to its final database and GDS: its scan chains all shift, and its whole sign-off run (every group, mutants and DRC included; SIGNOFF OPEN, 21 groups passed) and flat timing name what is left: the clock tree's insertion delay and skew, SS setup, hold on the slice-to-merge paths, slew on the fixed link buffers and tie nets, VDD drop over the slices and VSS drop at the PLL, the 16 markers at the slices' right edges, M4 width markers where the top's M4 meets the slices' and the M9 bump pins over M9's width limit (see the table, `runs/top-r26-signoff-full.rst`, `runs/top-r26-final.rst`, `runs/top-r24-route.rst`,
+and detailed routing from it ended with 18 markers, the first routed database of the top since top-r17. A routing ECO left 16, and top-r26 went on to its final database and GDS: its scan chains all shift, and its whole sign-off run (every group, mutants and DRC included; SIGNOFF OPEN, 21 groups passed) and flat timing name what is left: the clock tree's insertion delay and skew, SS setup, hold on the slice-to-merge paths, slew on the fixed link buffers and tie nets, VDD drop over the slices and VSS drop at the PLL, the 16 markers at the slices' right edges and the M9 bump pins over M9's width limit (see the table, `runs/top-r26-signoff-full.rst`, `runs/top-r26-final.rst`, `runs/top-r24-route.rst`,
 `runs/top-r23-slice-crossings.rst`,
 `runs/top-r22-rebuild.rst`, `runs/top-r20-r21.rst`, `runs/top-r19-rebuild.rst`, `runs/top-r18-trunk-buffers.rst` and
 `runs/top-r16-r17-merge-stages.rst`). The table gives what is measured, with
@@ -74,7 +74,7 @@ records.
 | Static IR drop per rail, both levels added | at most 2% | `make check-targets` on the slice's whole run and the top's whole run: VDD 0.361% + 2.97% = 3.33% (20.8 mV at `u_slice_5`, each slice drawing the 84.78 mW of its own run; the earlier top runs had no slice run to read and gave 0.81%), VSS 0.325% + 8.91% = 9.23% (62.3 mV at the PLL, whose VSS carries the VDDA return), VDDA 0% + 0.587% | be34df6, slice whole run and top-r26 whole run (`runs/top-r26-signoff-full.rst`) | open: VDD over the slices, VSS at the PLL |
 | Scan shift through every chain | every chain shifts | routed top-r26 with the routed slices: 36 chains (32 through the slices), 3,684 shift cycles, 0 misses; routed slice: 4 chains, 0 misses | a2533fc, top-r26, `make scan-shift-sim` (`runs/top-r26-final.rst`) | closed |
 | Four-state reset simulation | no control output unknown | slice RTL and top netlist pass, the top on the synthesized netlist of top-r19 (`RESET PASS`) | 2f06079, `make reset-sim` | closed |
-| DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass (cbf9ab0); top-r26 whole run: DRC on the run's 608 of 3,036 windows finds M4.W.3 4,566 (where the top's M4 meets the slices'), M9.W.5 86 (the 10 um M9 bump pins) and M6.AUX.3 14 (the router's M6 markers); LVS with the PLL as a black box on its LEF pins finds 0 of 52,510 nets open and every port labelled, but 2 supply shorts (the router's markers); its wells item counts the slices' 8 x 326 n-wells as untapped (a tool row: the slice's own run passes the same layout), and `make check-wells`, reading the GDS flat, finds all 5,629 of the top's n-wells tapped | cbf9ab0, slice sign-off run; be34df6, top-r26 whole run (`runs/top-r26-signoff-full.rst`) | open for the top |
+| DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass (cbf9ab0); top-r26 whole run: DRC on the run's 608 of 3,036 windows finds M9.W.5 86 (the 10 um M9 bump pins), M6.AUX.3 14 (the router's M6 markers) and M4.W.3 4,566, every one on a register file nested in a slice (a tool row: the top's run does not take those layout-less cells as their LEF pins, as the slice's run does; `make check-nested-blackbox` places every marker); LVS with the PLL as a black box on its LEF pins finds 0 of 52,510 nets open and every port labelled, but 2 supply shorts (the router's markers); its wells item counts the slices' 8 x 326 n-wells as untapped (a tool row: the slice's own run passes the same layout), and `make check-wells`, reading the GDS flat, finds all 5,629 of the top's n-wells tapped | cbf9ab0, slice sign-off run; be34df6, top-r26 whole run (`runs/top-r26-signoff-full.rst`) | open for the top |
 | Full sign-off run of each level | SIGNOFF PASS | slice: SIGNOFF PASS, 28 checks, on this build's slice GDS (slice-r6; 8c8201a) as at cbf9ab0; top-r26, whole run with every group (mutants and DRC included, 1 h 50 min at 14 cores): SIGNOFF OPEN, 21 groups passed (lock, size, structure, design, equiv, placement, crossings, bench, power, coverage, grid, parasitics, corners, exceptions, constrained, sdc, rtl, gatesim, mutants, levels, goals); open: macros, routing, ir, drc, lvs, slack, clocks, electrical, each on `signoff/pending` with its figure | 8c8201a, slice run; be34df6, top-r26 whole run (`runs/top-r26-signoff-full.rst`) | slice closed; top open |
 
 Every open item of the sign-off runs stands in `signoff/pending` with its
@@ -124,7 +124,12 @@ and the slice's own run passes the same layout. It stays open in
 `make check-wells` stands in: it reads the GDS flat through both levels and
 every orientation and fails on any n-well that no tap reaches
 (`make check-wells-bad` shows it failing on a small layout with a mirrored
-block; `runs/top-r26-signoff-full.rst`).
+block; `runs/top-r26-signoff-full.rst`). Likewise its DRC at the top reads
+the register files inside the slices as empty cells, without the LEF pins
+that the slice's own run puts in their place, and finds 4,566 M4.W.3 markers
+on the slice's via enclosures over those pins; that item is a 'tool:' row
+too, and `make check-nested-blackbox` stands in: it fails on any marker of
+the rule that lies off a nested register file's footprint.
 
 ## Building and testing
 
