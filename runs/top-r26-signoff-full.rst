@@ -132,6 +132,17 @@ item stays open in ``signoff/pending`` with a reason starting 'tool:', and
 ``make check-wells`` stands in; ``make check-wells-bad`` shows it failing on
 a layout with three untapped wells, one of them in a mirrored block.
 
+VDD drop
+--------
+
+The run's ``ir/VDD.voltage.csv`` (a node for each supply pin, 470,722 of
+them) gives its lowest voltages at the slices' own VDD pins, 0.6792 V at
+``u_slice_5`` and 0.6793 V at ``u_slice_1`` and ``u_slice_4``, while the
+lowest of the top's own cells is 0.6922 V (1.1%). Its log totals 0.695 W.
+The drop is the slices' current (84.78 mW each) on its way through the top's
+M7 to M9 grid into each slice's pins, so the next grid needs more straps or
+vias into the slices, not more over the top's own logic.
+
 Own checks after the run
 ------------------------
 
