@@ -52,7 +52,7 @@ CI_SIGNOFF_tmc := lock,design,bench,coverage
 CI_SIGNOFF_tmc_slice := lock,design,bench,mutants,coverage
 CI_JOBS_tmc := 4
 CI_JOBS_tmc_slice := 8
-CI_STEPS := $(CI_TARGETS) ci-top-early
+CI_STEPS := $(CI_TARGETS)
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -63,6 +63,8 @@ ci:
 	  ( signoff run $$config --only $$only -j $$jobs --out $(BUILD)/ci/$$name \
 	    > $(BUILD)/ci/$$name.log 2>&1; echo $$? > $(BUILD)/ci/$$name.rc ) & \
 	done; \
+	( $(MAKE) --no-print-directory THREADS=4 SLICE_THREADS=4 TOP_THREADS=4 ci-top-early \
+	  > $(BUILD)/ci/ci-top-early.log 2>&1; echo $$? > $(BUILD)/ci/ci-top-early.rc ) & \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if $(MAKE) --no-print-directory THREADS=4 SLICE_THREADS=4 TOP_THREADS=4 $$step; then passed=$$((passed + 1)); \
@@ -75,6 +77,9 @@ ci:
 	  if [ "$$(cat $(BUILD)/ci/$$name.rc)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI sign-off $$name failed"; fi; \
 	done; \
+	tail -n 4 $(BUILD)/ci/ci-top-early.log; \
+	if [ "$$(cat $(BUILD)/ci/ci-top-early.rc)" = 0 ]; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "CI step ci-top-early failed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
