@@ -52,7 +52,9 @@ CI_SIGNOFF_tmc := lock,design,bench,coverage
 CI_SIGNOFF_tmc_slice := lock,design,bench,mutants,coverage
 CI_JOBS_tmc := 4
 CI_JOBS_tmc_slice := 8
-CI_STEPS := $(CI_TARGETS)
+# Steps that need no slice flow run one after another beside it
+CI_BESIDE := ci-top-early $(filter-out slice-ci-%,$(CI_TARGETS))
+CI_STEPS := $(filter slice-ci-%,$(CI_TARGETS))
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -63,8 +65,10 @@ ci:
 	  ( signoff run $$config --only $$only -j $$jobs --out $(BUILD)/ci/$$name \
 	    > $(BUILD)/ci/$$name.log 2>&1; echo $$? > $(BUILD)/ci/$$name.rc ) & \
 	done; \
-	( $(MAKE) --no-print-directory THREADS=4 SLICE_THREADS=4 TOP_THREADS=4 ci-top-early \
-	  > $(BUILD)/ci/ci-top-early.log 2>&1; echo $$? > $(BUILD)/ci/ci-top-early.rc ) & \
+	( for step in $(CI_BESIDE); do \
+	    $(MAKE) --no-print-directory THREADS=4 SLICE_THREADS=4 TOP_THREADS=4 $$step \
+	      > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.rc; \
+	  done ) & \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if $(MAKE) --no-print-directory THREADS=4 SLICE_THREADS=4 TOP_THREADS=4 $$step; then passed=$$((passed + 1)); \
@@ -77,9 +81,11 @@ ci:
 	  if [ "$$(cat $(BUILD)/ci/$$name.rc)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI sign-off $$name failed"; fi; \
 	done; \
-	tail -n 4 $(BUILD)/ci/ci-top-early.log; \
-	if [ "$$(cat $(BUILD)/ci/ci-top-early.rc)" = 0 ]; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "CI step ci-top-early failed"; fi; \
+	for step in $(CI_BESIDE); do \
+	  tail -n 4 $(BUILD)/ci/$$step.log; \
+	  if [ "$$(cat $(BUILD)/ci/$$step.rc 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
