@@ -93,3 +93,13 @@ sign-off run and the top's clock tree stage running beside it: ``9 passed,
 A fresh clone of fb19f37, ``.ci/run`` with an empty HOME and nothing else
 running: ``9 passed, 0 failed`` in 1,088 s (18.1 minutes; user 51 min 53 s).
 The margin to the 20 minutes stays under two minutes on this machine.
+
+A fresh clone of 05734b0 (with ``check-wells-bad`` added), ``.ci/run`` with
+an empty HOME and nothing else running: ``9 passed, 0 failed`` in 1,183 s
+(19.7 minutes). The steps ran in series behind the slice's synthesis (8
+minutes while the two sign-off runs shared the machine) and placement.
+From c481d52 the top's early step, and from 01208c3 the bad-input checks
+too, run one after another beside the slice's flow steps: c481d52 took
+1,070 s, and a fresh clone of 01208c3, the same way, ``9 passed, 0 failed``
+in 1,022 s (17.0 minutes), ``rc=0``. The slice's synthesis and placement in
+series stay the longest path.
