@@ -150,3 +150,14 @@ Own checks after the run
 = 3.33% and VSS 0.325% + 8.91% = 9.23% miss 2%; VDDA 0.587% passes; slice
 utilization 58.6%, SLVT 1.8% of all cells, routing layers and VDDA
 isolation pass.
+
+Pending rows by item
+--------------------
+
+After the run, ``signoff/pending`` names the lvs and drc items one by one
+(``tmc:lvs:wells``, ``tmc:lvs:shorts``, ``tmc:drc:rule/M4.W.3`` and so on).
+``signoff run signoff/tmc.toml --only lvs -j 8`` on the same layout (at
+6473ea9, 1,235 s) gave lvs OPEN with each failed item under its own row:
+wells under the 'tool:' row, shorts under the router's markers. The drc rows
+use the same form with the item names that the run prints; they were not
+run again.
