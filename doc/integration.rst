@@ -289,8 +289,8 @@ The block starts as follows.
 2. Release ``pll_rst_n``. The PLL locks (after four reference cycles in its
    model), and ``pll_locked`` rises at the third core clock edge after lock.
 3. Release ``rst_n``, before or after lock. The first beats accepted are
-   those sampled at the third core clock edge after ``pll_locked`` rises, or
-   at the third edge after ``rst_n`` is first sampled high if that comes
+   those sampled at the fourth core clock edge after ``pll_locked`` rises, or
+   at the fourth edge after ``rst_n`` is first sampled high if that comes
    later.
 4. Configure the slices (below) before the first event, or leave the
    defaults.
@@ -304,15 +304,15 @@ samples the reset input in its new state.
    * - Reset
      - What it does
    * - ``rst_n`` low (warm reset)
-     - Resets the core clock domain. Beats sampled from edge 1 on are lost, ``cand_valid`` is 0 from edge 3 on, and an output packet already started ends without a trailer. The configuration and ``pll_locked`` are kept, and the PLL stays locked.
+     - Resets the core clock domain. Beats sampled from edge 1 on are lost, ``cand_valid`` is 0 from edge 4 on, and an output packet already started ends without a trailer. The configuration and ``pll_locked`` are kept, and the PLL stays locked.
    * - ``rst_n`` high
-     - Beats sampled at edge 3 are the first accepted, and a common first at edge 3 opens an event. Event numbers restart at 0.
+     - Beats sampled at edge 4 are the first accepted, and a common first at edge 4 opens an event. Event numbers restart at 0.
    * - ``pll_rst_n`` low, or loss of lock (cold reset)
      - ``pll_locked``, ``cand_valid``, ``cand_first`` and ``cand_last`` fall at once, without a clock edge, and the core clock and both forwarded clocks stop. ``cand_data`` keeps its last value until the clock returns. The configuration returns to its defaults.
    * - lock returns
-     - ``pll_locked`` rises at the third core clock edge after lock, and the first beats accepted are those sampled at the third edge after that, or later if ``rst_n`` is still low.
+     - ``pll_locked`` rises at the third core clock edge after lock, and the first beats accepted are those sampled at the fourth edge after that, or later if ``rst_n`` is still low.
    * - ``test_mode`` high
-     - The core runs from ``test_clk``, ``rst_n`` resets it at once, and loss of lock neither stops its clock nor resets it.
+     - The core runs from ``test_clk``, ``rst_n`` resets it at once, and loss of lock neither stops its clock nor resets it. The clock gates are then held open, so test mode serves scan shift and capture only; the core's function is not defined while ``test_mode`` is 1.
 
 No port accepts a transfer while the logic behind it is in reset, and the
 first cycle after a reset ends accepts one. ``pll_locked`` is synchronized to

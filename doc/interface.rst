@@ -199,6 +199,9 @@ Configuration word (64 bits, on a track stream)
    * - 15:0
      - register value
 
+The first and last bits of a configuration word are ignored: it never opens,
+closes or ends a packet, and counts no framing error.
+
 Candidate (128 bits)
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -280,7 +283,7 @@ default. The core reset ``rst_n`` leaves them unchanged.
      - ``SECTOR_k``
      - 6:0 first owned bin ``lo``, 11:8 owned bin count ``count``
      - ``lo`` = 10k, ``count`` = 10
-     - slice k owns global bins ``lo`` to ``lo + count - 1`` (modulo 80); a count above 10 acts as 10, a ``lo`` above 79 owns nothing
+     - slice k owns global bins ``lo`` to ``lo + count - 1`` (modulo 80); a count above 10 acts as 10, a ``lo`` above 79 owns and stores nothing
    * - 0x10 + s (s = 0 to 3)
      - ``COEF_s``
      - 7:0, signed
@@ -312,7 +315,7 @@ Requests that meet
    * - Two configuration words in one cycle
      - track0's word is written first, then track1's; on one address track1's value stays
    * - A configuration word while an event is in flight (from the common first of an event until its trailer has left)
-     - dropped and counted as a configuration drop
+     - dropped and counted as a configuration drop. A word sampled at the edge that puts the trailer on ``cand_data`` is dropped; one sampled at the next edge or later is written.
    * - A configuration word while no event is in flight
      - written; it applies to every event whose common first arrives 64 or more cycles after it
    * - Lanes that want one stub bank in one cycle
@@ -328,7 +331,7 @@ Requests that meet
    * - The 257th track of an event
      - dropped and counted as a track ID overflow; it gets no ID and reaches no slice
    * - A first on one stream while the other streams show no first in that cycle
-     - a framing error; an open event is closed at that cycle with what it has, and all streams discard beats until the next common first
+     - a framing error; an open event is closed at that cycle with what it has, and all streams discard beats until the next common first. The other beats of that cycle are not part of the event. Each of them on a stream that had already shown its last counts as a framing error, as each first does; the rest are not counted.
    * - A beat on a stream that has already shown its last in the open event
      - discarded and counted as a framing error
    * - A valid beat that is not a configuration word while no event is open, without a common first
@@ -369,15 +372,15 @@ the reset input in its new state (edge 0).
    * - Event
      - What is seen
    * - ``rst_n`` falls
-     - Beats sampled from edge 1 on are lost. From edge 3 on, ``cand_valid`` is 0 and stays 0 until the reset ends. An output packet already started ends without a trailer. Configuration and ``pll_locked`` are unchanged.
+     - Beats sampled from edge 1 on are lost. From edge 4 on, ``cand_valid`` is 0 and stays 0 until the reset ends. An output packet already started ends without a trailer. Configuration and ``pll_locked`` are unchanged.
    * - ``rst_n`` rises
-     - The first beats accepted are those sampled at edge 3. A common first at edge 3 opens an event normally. Event numbers restart at 0.
+     - The first beats accepted are those sampled at edge 4. A common first at edge 4 opens an event normally. Event numbers restart at 0.
    * - ``pll_rst_n`` falls, or the PLL loses lock
      - ``pll_locked``, ``cand_valid``, ``cand_first`` and ``cand_last`` fall at once, without a clock edge. The core clock stops on a whole cycle. The configuration returns to its defaults.
    * - lock returns
-     - ``pll_locked`` rises at the third core clock edge after lock (edge 2 when the first edge after lock is edge 0); the first beats accepted are those sampled at the third edge after ``pll_locked`` rises (edge 5), or later if ``rst_n`` is still low. The configuration is at its defaults from then on
+     - ``pll_locked`` rises at the third core clock edge after lock (edge 2 when the first edge after lock is edge 0); the first beats accepted are those sampled at the fourth edge after ``pll_locked`` rises (edge 6), or later if ``rst_n`` is still low. The configuration is at its defaults from then on
    * - ``test_mode`` is 1
-     - the core runs from ``test_clk``; ``rst_n`` resets the core at once, and the lock no longer resets it
+     - the core runs from ``test_clk``; ``rst_n`` resets the core at once, and the lock no longer resets it. The clock gates are then held open, so test mode serves scan shift and capture only; the core's function is not defined while ``test_mode`` is 1.
 
 Slice ports (``tmc_slice``)
 ---------------------------
@@ -400,11 +403,11 @@ slice ``k`` of the top is identical to every other; it learns its sector from
    * - ``rst_n``
      - in
      - 1
-     - synchronized core reset, active low, applied synchronously
+     - synchronized core reset, active low, applied synchronously. Registered at the boundary like every input. Inputs sampled at the first edge that samples ``rst_n`` high are lost; the slice accepts from the next edge.
    * - ``cfg_rst_n``
      - in
      - 1
-     - synchronized cold reset, active low, applied synchronously; resets the configuration
+     - synchronized cold reset, active low, applied synchronously; resets the configuration. Registered at the boundary like every input. Inputs sampled at the first edge that samples ``rst_n`` high are lost; the slice accepts from the next edge.
    * - ``in_event_first``
      - in
      - 1
@@ -476,4 +479,6 @@ output register after edge n + 2: by one entry (``res_valid`` 1) when the
 slice has one ready, else by ``res_valid`` 0, and the request is then spent.
 The stage keeps room for the two answers in flight. A slice sends, for each event, its candidates in track ID
 order and then its end marker. It never sends entries of the next event before
-that end marker has been requested and sent.
+that end marker has been requested and sent. The merge must take each event's
+end marker within 900 cycles after the slice samples that event's
+``in_event_done``. The top's own merge takes it well within that.

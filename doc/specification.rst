@@ -53,12 +53,18 @@ cycle with the beats it already has, and it is searched and reported normally.
 All streams then discard beats until the next common first, which may be in the
 same cycle (a common first while an event is open closes it and opens the next
 event at once, and counts one framing error). Framing errors are counted per
-offending beat. Requiring a common first keeps the
+offending beat. At a stray first (a first on one stream while the other
+streams show no first in that cycle), the other beats of that cycle are not
+part of the event. Each of them on a stream that had already shown its last
+counts as a framing error, as each first does, and the rest are not counted.
+Requiring a common first keeps the
 six streams of every event aligned: a stream that lost a first, or one whose
 first came just before a reset ended, can never pair tracks of one event with
 stubs of the next. A beat on a stream that has already shown its last in the
 open event is discarded and counted as a framing error. After any reset, beats
-are discarded until a common first.
+are discarded until a common first. The first and last bits of a
+configuration word are ignored, so it never opens, closes or ends a packet,
+and counts no framing error.
 
 The ingress numbers the valid tracks of an event in arrival order, from 0, with
 track0's before track1's in one cycle. The 257th and later tracks get no ID and
@@ -241,7 +247,9 @@ Configuration
 Configuration words are accepted only while no event is in flight, that is from
 the cycle after an event's trailer has left until the next common first, when no
 other event is open or being searched. A word that arrives with an event in
-flight is dropped and counted. This keeps every event searched with one set of
+flight is dropped and counted. A word sampled at the edge that puts the
+trailer on ``cand_data`` is dropped, and one sampled at the next edge or later
+is written. This keeps every event searched with one set of
 registers, without shadow registers in the slices. Because the last trailer
 leaves within 600 cycles of the last input beat, a sender that pauses for 600
 cycles can always configure. The top keeps the eight sector registers for
@@ -252,7 +260,7 @@ the slices one register per cycle, because two words can arrive in one cycle.
 A full burst of them therefore lands up to about 40 cycles late, so a sender
 must leave 64 cycles between its last configuration word and the next event.
 A write that meets a core reset is sent again after it. The slices are
-identical and reset their sector to 0, so after a cold reset the top sends
+identical and reset their sector to ``lo`` 0 and ``count`` 10, so after a cold reset the top sends
 every slice its default ``SECTOR_k`` before the first event.
 
 Timing of an event
@@ -321,7 +329,8 @@ which also returns the configuration to its defaults. The PLL output stops on a
 whole cycle while the PLL is unlocked and restarts cleanly at lock. The lock
 synchronizer is cleared asynchronously when lock falls, so ``pll_locked`` falls
 at once, and the cold reset asserts at once even though the clock has stopped.
-It releases three core cycles after lock returns. The output stream's valid,
+The core accepts beats again from the fourth edge after ``pll_locked``
+rises. The output stream's valid,
 first and last flops take the cold reset as an asynchronous clear, so the east
 link never sees a stale beat while the clock is stopped. These flops and the
 synchronizer stages stay out of the scan chains.
@@ -334,7 +343,14 @@ capture window. The warm reset keeps the configuration and leaves the PLL
 locked. Registers have synchronous resets on control and valid bits only,
 because no ASAP7 scan flop has an asynchronous one. In test mode both
 synchronizers are bypassed. No port accepts a transfer while the logic behind it
-is in reset, and the first cycle after reset accepts. A reset ends an open
+is in reset, and the first cycle after reset accepts.
+
+A slice registers ``rst_n`` and ``cfg_rst_n`` at its boundary like every input
+and applies them one edge after it samples them. The top's own registers take
+both resets through one more register stage, so the two levels enter and leave
+each reset at the same edge, however short the reset. A merge stage and its
+slice are then never one in reset and the other not, and no request or answer
+between them outlives a reset. A reset ends an open
 output event without a trailer.
 
 The modes are ``func`` and ``shift``. Shift runs the whole tree from

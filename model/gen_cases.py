@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from tmc_model import (BIN_UNITS, BIN_WORDS, MASK32, NUM_BINS, SLICES, STATIONS, STREAMS, Config,
+from tmc_model import (BIN_UNITS, BIN_WORDS, MASK32, NUM_BINS, RESET_ACCEPT, SLICES, STATIONS, STREAMS, Config,
                        Model, ModelError, Step, make_config, make_stub, make_track, projection)
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -122,12 +122,12 @@ class Case:
     def warm_reset(self, start, length):
         self.rst_low.update(range(start, start + length))
         self.length = max(self.length, start + length + 4)
-        return start + length + 3
+        return start + length + RESET_ACCEPT
 
     def pll_pulse(self, step):
         self.pll.add(step)
         self.length = max(self.length, step + 4)
-        return step + 3
+        return step + RESET_ACCEPT
 
     def test_mode(self, start, length):
         self.test_steps.update(range(start, start + length))
@@ -364,6 +364,67 @@ def expected_words(model):
     return words
 
 
+def owned_tracks(case, slices, stubbed=0.0, stations=None):
+    """32 tracks of curvature 0 for each slice given, in its middle bins, which
+    no neighbour stores; a stub lies next to a track at each station with the
+    given chance."""
+    tracks = []
+    for k in slices:
+        low = (10 * k + 3) * BIN_UNITS
+        for _ in range(32):
+            phi = case.rng.randrange(low + 2, low + 4 * BIN_UNITS - 2)
+            tracks.append(case.track(phi, 0))
+            if stations is None:
+                continue
+            for station in range(STATIONS):
+                part = stations[station].setdefault(phi // BIN_UNITS, [])
+                if len(part) < 2 * BIN_WORDS and case.rng.random() < stubbed:
+                    part.append(case.stub(phi + case.rng.randint(-2, 2)))
+    return tracks
+
+
+def short_resets(case, start):
+    """A warm reset that one edge samples, at points of a search and of an
+    output packet of 256 candidates, each followed by an event at the first
+    accepted edge."""
+    start = case.config(start, [(0x40, 0)]) + CONFIG_SETTLE
+    for offset in (2, 60, 150, 215, 240, 262, 330, 430, 470, 478):
+        stations = [case.beats_from_bins(case.random_bins(range(NUM_BINS), [2])) for _ in range(STATIONS)]
+        tracks = owned_tracks(case, range(SLICES))
+        close = case.event(start, stations, tracks, track_start="end", length=200)
+        accept = case.warm_reset(close + offset, 1)
+        close = case.random_event(accept, tracks=90, curvature=40, stub_bins=60)
+        start = max(close + 2, accept + EVENT_SPACING)
+    return case.full_event(start)
+
+
+def back_to_back(case, start):
+    """Two events of 256 tracks, the first with its tracks at its end and the
+    second with its tracks at its start, then a configuration word 600 cycles
+    after the second's last beat, once with stubs and once with empty stations."""
+    start = case.config(start, [(0x40, 0)]) + CONFIG_SETTLE
+    for stubbed, random_stubs, min_stations in ((0.9, 30, 2), (0.0, 0, 1)):
+        stations = [dict() for _ in range(STATIONS)]
+        tracks = owned_tracks(case, reversed(range(SLICES)), stubbed, stations)
+        for station in range(STATIONS):
+            for global_bin in case.rng.sample([b for b in range(NUM_BINS) if b % 10 in (0, 1, 8, 9)], random_stubs):
+                stations[station].setdefault(global_bin, []).append(
+                    case.stub(global_bin * BIN_UNITS + case.rng.randrange(BIN_UNITS)))
+        beats = [case.beats_from_bins(part) for part in stations]
+        beats = [part + [0] * (EVENT_SPACING - len(part)) for part in beats]
+        case.event(start, beats, tracks, track_start="end")
+        start += EVENT_SPACING
+        stations = [dict() for _ in range(STATIONS)]
+        tracks = owned_tracks(case, range(SLICES), stubbed / 3, stations)
+        close = case.event(start, [case.beats_from_bins(part) for part in stations], tracks)
+        step = case.config(close + OUTPUT_BOUND, [(0x40, min_stations)]) + CONFIG_SETTLE
+        close = case.random_event(step, tracks=120, curvature=40, stub_bins=60)
+        start = max(close + 2, step + EVENT_SPACING)
+        step = case.config(close + OUTPUT_BOUND, [(0x40, 0)])
+        start = max(start, step + CONFIG_SETTLE)
+    return close
+
+
 # runs
 
 def run_workload():
@@ -402,7 +463,9 @@ def reset_run(case, reset):
 
 def run_warm_reset():
     case = Case("warm_reset", 102)
-    return reset_run(case, lambda step: case.warm_reset(step, 10))[0]
+    case, close = reset_run(case, lambda step: case.warm_reset(step, 10))
+    short_resets(case, close + CONFIG_GAP)
+    return case
 
 
 def run_pll_reset():
@@ -826,7 +889,10 @@ def run_overflow():
     start += EVENT_SPACING
     tracks = [case.track(rng.randrange(7 * 32, 13 * 32), rng.randint(-20, 20)) for _ in range(520)]
     stations = [case.beats_from_bins(case.random_bins(range(5, 15), [4])) for _ in range(STATIONS)]
-    case.event(start, stations, tracks)
+    close = case.event(start, stations, tracks)
+
+    # two events of 256 tracks back to back, then a configuration word
+    back_to_back(case, close + CONFIG_GAP)
     return case
 
 

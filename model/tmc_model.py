@@ -26,7 +26,7 @@ TRACK_STREAMS = (4, 5)
 
 # A configuration word closer than this to an event's close may meet the event
 # still in flight or already trailed, so the model refuses it.
-CONFIG_PAUSE = 610
+CONFIG_PAUSE = 600
 
 # Shared registers reach the slices one per cycle, so an event must open this
 # long after the last configuration word.
@@ -37,6 +37,10 @@ TRUNCATION_WINDOW = 605
 
 # Bank writes of beats sampled this close to a reset are not judged.
 WRITE_GUARD = 6
+
+# The first beats accepted after a reset ends are those of this edge, counted
+# from the first edge that samples rst_n high (edge 0)
+RESET_ACCEPT = 4
 
 MASK32 = (1 << 32) - 1
 
@@ -362,9 +366,9 @@ class Model:
             return
         if step.pll_pulse:
             self.reset(index, cold=True)
-            self.guards.append((index - WRITE_GUARD, index + 3))
+            self.guards.append((index - WRITE_GUARD, index + RESET_ACCEPT))
             if step.rst_n:
-                self.accept_from = index + 3
+                self.accept_from = index + RESET_ACCEPT
         if step.rst_n == 0:
             if self.rst_previous == 1 and not step.pll_pulse:
                 self.reset(index, cold=False)
@@ -374,9 +378,9 @@ class Model:
                         raise ModelError("configuration word on the reset edge at step %d" % index)
             self.accept_from = None
         elif self.rst_previous == 0:
-            self.accept_from = index + 3
+            self.accept_from = index + RESET_ACCEPT
             start = getattr(self, "fall_step", 0) - WRITE_GUARD
-            self.guards.append((start, index + 3))
+            self.guards.append((start, index + RESET_ACCEPT))
         self.rst_previous = step.rst_n
         if self.accept_from is None or index < self.accept_from:
             return

@@ -33,3 +33,26 @@ run passes, the workload's worst trailer leaves 471 cycles after the last
 input beat and the overflow run's 448. ``LANES`` stays 3, the smallest value
 that meets the requirements, and the planned slice size is corrected to the
 synthesized count (about 55,000 cells with ASAP7 mapping).
+
+Two events back to back
+-----------------------
+
+The bound of one event alone is not the binding case. The merge sends one
+entry a cycle in event order, so an event's packet can only follow the trailer
+of the event before. Two events of 256 tracks, the first with its tracks in its
+last 128 cycles (slice 0's last) and the second with its tracks in its first
+128 cycles, leave the second event's trailer within 600 cycles of its last
+beat only if the first trailer leaves within 600 + 128 - 257 = 471 cycles of
+the first event's last beat. The bench run ``overflow`` now ends with two such
+pairs, one with stubs near most projections and one with empty stations, and
+a configuration word 600 cycles after the second event's last beat.
+
+With ``LANES`` = 3 (RTL at ``f73843c``) the run fails::
+
+    BENCH FAIL trailer 17 left 619 cycles after its last input beat
+
+With ``LANES`` = 4 the four trailers of the pairs leave 444, 573, 432 and 561
+cycles after their last input beats, every configuration word is written, and
+every run passes. ``LANES`` is therefore 4, the largest value that the
+requirements accept. Synthesis of the slice with ASAP7 mapping gives 65,014
+cells (58,399 with ``LANES`` = 3).

@@ -19,6 +19,7 @@ module tmc_tb;
   localparam int NEVER = 32'h7fffffff;
   localparam int TRACK_CYCLES = 16;
   localparam int READ_GAP = 64;
+  localparam int RESET_EDGES = 4;
 
   // design ports
   logic ref_clk = 1'b0;
@@ -360,7 +361,7 @@ module tmc_tb;
     end
     pll_rst_n = 1'b1;
     wait_lock(1'b1);
-    quiet_until = last_edge() + 3;
+    quiet_until = last_edge() + RESET_EDGES;
   endtask
 
   // east side
@@ -609,11 +610,11 @@ module tmc_tb;
           skip_wait = 1'b1;
         end else if (!word[408] && previous_rst) begin
           kill_pending = 1'b1;
-          kill_edge = step_edge[step] + 3;
+          kill_edge = step_edge[step] + RESET_EDGES;
           quiet_from = kill_edge;
           quiet_until = NEVER;
         end else if (word[408] && !previous_rst) begin
-          quiet_until = step_edge[step] + 3;
+          quiet_until = step_edge[step] + RESET_EDGES;
         end
         previous_rst = word[408];
         step++;

@@ -1,7 +1,7 @@
 // Read arbiter of one stub bank. The lane that holds the bank's time slot is
 // granted whenever it asks, otherwise the next asking lane in round-robin order.
 module tmc_bank_arbiter #(
-  parameter int LANES = 3,
+  parameter int LANES = 4,
   parameter int STATION = 0
 ) (
   input  logic                  clk,

@@ -5,7 +5,7 @@
 module tmc_slice
   import tmc_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -3,7 +3,7 @@
 // and all its tracks are in the track buffer, hands out the track slots to
 // the lanes and triggers the copy of the finished claim table.
 module tmc_slice_control #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,

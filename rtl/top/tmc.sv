@@ -48,6 +48,8 @@ module tmc
   logic                     pll_clk;
   logic                     pll_lock;
   logic                     clk;
+  logic                     slice_rst_n;
+  logic                     slice_cfg_rst_n;
   logic                     core_rst_n;
   logic                     cfg_rst_n;
   logic                     out_clear_n;
@@ -99,16 +101,18 @@ module tmc
   );
 
   tmc_clock_reset u_clock_reset (
-    .pll_clk     (pll_clk),
-    .pll_lock    (pll_lock),
-    .test_clk    (test_clk),
-    .test_mode   (test_mode),
-    .rst_n       (rst_n),
-    .clk         (clk),
-    .core_rst_n  (core_rst_n),
-    .cfg_rst_n   (cfg_rst_n),
-    .out_clear_n (out_clear_n),
-    .pll_locked  (pll_locked)
+    .pll_clk         (pll_clk),
+    .pll_lock        (pll_lock),
+    .test_clk        (test_clk),
+    .test_mode       (test_mode),
+    .rst_n           (rst_n),
+    .clk             (clk),
+    .slice_rst_n     (slice_rst_n),
+    .slice_cfg_rst_n (slice_cfg_rst_n),
+    .core_rst_n      (core_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .out_clear_n     (out_clear_n),
+    .pll_locked      (pll_locked)
   );
 
   assign clk_out_west = clk;
@@ -196,8 +200,8 @@ module tmc
   // slices
   tmc_slice u_slice_0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
-    .cfg_rst_n      (cfg_rst_n),
+    .rst_n          (slice_rst_n),
+    .cfg_rst_n      (slice_cfg_rst_n),
     .in_event_first (row_event_first[0]),
     .in_event_done  (row_event_done[0]),
     .in_stub_valid  (slice_stub_valid[0]),
@@ -220,8 +224,8 @@ module tmc
 
   tmc_slice u_slice_1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
-    .cfg_rst_n      (cfg_rst_n),
+    .rst_n          (slice_rst_n),
+    .cfg_rst_n      (slice_cfg_rst_n),
     .in_event_first (row_event_first[0]),
     .in_event_done  (row_event_done[0]),
     .in_stub_valid  (slice_stub_valid[1]),
@@ -244,8 +248,8 @@ module tmc
 
   tmc_slice u_slice_2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
-    .cfg_rst_n      (cfg_rst_n),
+    .rst_n          (slice_rst_n),
+    .cfg_rst_n      (slice_cfg_rst_n),
     .in_event_first (row_event_first[0]),
     .in_event_done  (row_event_done[0]),
     .in_stub_valid  (slice_stub_valid[2]),
@@ -268,8 +272,8 @@ module tmc
 
   tmc_slice u_slice_3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
-    .cfg_rst_n      (cfg_rst_n),
+    .rst_n          (slice_rst_n),
+    .cfg_rst_n      (slice_cfg_rst_n),
     .in_event_first (row_event_first[0]),
     .in_event_done  (row_event_done[0]),
     .in_stub_valid  (slice_stub_valid[3]),
@@ -292,8 +296,8 @@ module tmc
 
   tmc_slice u_slice_4 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
-    .cfg_rst_n      (cfg_rst_n),
+    .rst_n          (slice_rst_n),
+    .cfg_rst_n      (slice_cfg_rst_n),
     .in_event_first (row_event_first[1]),
     .in_event_done  (row_event_done[1]),
     .in_stub_valid  (slice_stub_valid[4]),
@@ -316,8 +320,8 @@ module tmc
 
   tmc_slice u_slice_5 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
-    .cfg_rst_n      (cfg_rst_n),
+    .rst_n          (slice_rst_n),
+    .cfg_rst_n      (slice_cfg_rst_n),
     .in_event_first (row_event_first[1]),
     .in_event_done  (row_event_done[1]),
     .in_stub_valid  (slice_stub_valid[5]),
@@ -340,8 +344,8 @@ module tmc
 
   tmc_slice u_slice_6 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
-    .cfg_rst_n      (cfg_rst_n),
+    .rst_n          (slice_rst_n),
+    .cfg_rst_n      (slice_cfg_rst_n),
     .in_event_first (row_event_first[1]),
     .in_event_done  (row_event_done[1]),
     .in_stub_valid  (slice_stub_valid[6]),
@@ -364,8 +368,8 @@ module tmc
 
   tmc_slice u_slice_7 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
-    .cfg_rst_n      (cfg_rst_n),
+    .rst_n          (slice_rst_n),
+    .cfg_rst_n      (slice_cfg_rst_n),
     .in_event_first (row_event_first[1]),
     .in_event_done  (row_event_done[1]),
     .in_stub_valid  (slice_stub_valid[7]),

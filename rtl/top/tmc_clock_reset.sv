@@ -6,6 +6,8 @@ module tmc_clock_reset (
   input  logic test_mode,
   input  logic rst_n,
   output logic clk,
+  output logic slice_rst_n,
+  output logic slice_cfg_rst_n,
   output logic core_rst_n,
   output logic cfg_rst_n,
   output logic out_clear_n,
@@ -14,6 +16,8 @@ module tmc_clock_reset (
 
   logic warm_rst_n;
   logic cold_rst_n;
+  logic core_aligned_n;
+  logic cold_aligned_n;
 
   tmc_clock_mux u_clock_mux (
     .clk_func  (pll_clk),
@@ -50,9 +54,29 @@ module tmc_clock_reset (
     .q       (cold_rst_n)
   );
 
+  // slice resets, registered again at each slice's boundary
+  assign slice_rst_n = test_mode ? rst_n : (warm_rst_n && cold_rst_n);
+  assign slice_cfg_rst_n = test_mode ? rst_n : cold_rst_n;
+
+  // top resets, one edge later
+  // A slice applies its resets one edge after it samples them, so the top's
+  // own registers take the same stage. Both levels then enter and leave reset
+  // at one edge, however short the reset, and no request or answer between
+  // them outlives it. The stage clears with pll_locked, so the cold reset
+  // still asserts without a clock edge.
+  always_ff @(posedge clk or negedge pll_locked) begin
+    if (!pll_locked) begin
+      core_aligned_n <= 1'b0;
+      cold_aligned_n <= 1'b0;
+    end else begin
+      core_aligned_n <= warm_rst_n && cold_rst_n;
+      cold_aligned_n <= cold_rst_n;
+    end
+  end
+
   // test mode bypasses the synchronizers
-  assign core_rst_n = test_mode ? rst_n : (warm_rst_n && cold_rst_n);
-  assign cfg_rst_n = test_mode ? rst_n : cold_rst_n;
-  assign out_clear_n = test_mode || cold_rst_n;
+  assign core_rst_n = test_mode ? rst_n : core_aligned_n;
+  assign cfg_rst_n = test_mode ? rst_n : cold_aligned_n;
+  assign out_clear_n = test_mode || cold_aligned_n;
 
 endmodule
