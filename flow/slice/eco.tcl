@@ -1,9 +1,9 @@
 # tmc_slice timing and slew ECO on the routed database
 #
-# The routed slice misses setup and hold by a few picoseconds and the slew
-# limit on long scan enable branches, which placement parasitics did not show.
-# We repair on the route's own extracted parasitics, legalize only the new
-# and resized cells, and route the slice again from a fresh global route.
+# Where the routed slice misses hold or a slew or load limit, which placement
+# parasitics did not show, we repair on the route's own extracted parasitics,
+# legalize only the new and resized cells, and route the slice again from a
+# fresh global route.
 source $::env(FLOW_COMMON)/util.tcl
 source $::env(FLOW_COMMON)/reports.tcl
 set ::clock_tree_built 1
@@ -30,8 +30,24 @@ report_corner_timing $::env(REPORTS)/5_eco_before_timing.txt
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_false_path -from [get_ports {test_mode scan_en}]
 
-# Cells as routed
 set block [ord::get_db_block]
+
+# A routed slice within every limit and meeting hold keeps its wires: setup
+# misses are left to the Vt ECO, which moves no wire, and routing the slice
+# again would cost two hours.
+set hold_slack [sta::worst_slack -min]
+set slew_misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+puts "ECO: worst hold slack [format %.1f $hold_slack] ps, $slew_misses slew and load misses"
+if { $hold_slack >= 0 && $slew_misses == 0 } {
+  puts "ECO: nothing to repair, the routed database is kept"
+  file copy -force [file rootname $::env(OUTPUT)]_before.spef [file rootname $::env(OUTPUT)]_after.spef
+  write_stage
+  report_cell_mix
+  file copy -force $::env(REPORTS)/5_eco_before_timing.txt $::env(REPORTS)/5_eco_timing.txt
+  exit
+}
+
+# Cells as routed
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]

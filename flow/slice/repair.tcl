@@ -16,9 +16,12 @@ set_false_path -from [get_ports {test_mode scan_en}]
 report_clock_arrivals clk_core $::env(REPORTS)/4_repair_clock.txt
 
 # Slew and load of the new clock gate enables and the rest, then setup, then
-# hold. The SRAM inputs need about 50 ps of hold at every corner.
-repair_design
-repair_timing -setup -setup_margin 0
+# hold. The SRAM inputs need about 50 ps of hold at every corner. Routing
+# adds wire and coupling that placement parasitics don't show (slice-r7 lost
+# 37 ps of setup, and its clock gate clones' scan enables ended 10 ps over the
+# slew limit), so slew, load and setup are repaired with margins here.
+repair_design -slew_margin $::env(SLICE_SLEW_MARGIN) -cap_margin $::env(SLICE_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN)
 join_region_groups
 detailed_placement -max_displacement {2000 400}

@@ -57,11 +57,14 @@ SLICE_GATE_SINKS := 30
 SLICE_GATE_SPAN := 50
 SLICE_SRAM_CLOCK_SPAN := 40
 SLICE_LEAF_MARGIN := 6
-SLICE_HOLD_MARGIN := 15
+SLICE_HOLD_MARGIN := 20
+SLICE_SETUP_MARGIN := 20
+SLICE_SLEW_MARGIN := 20
 SLICE_CTS_SETTINGS := CLOCK_ROOT=$(SLICE_CLOCK_ROOT) CLOCK_GATE=$(SLICE_CLOCK_GATE) \
   GATE_SINKS=$(SLICE_GATE_SINKS) GATE_SPAN=$(SLICE_GATE_SPAN) SRAM_CLOCK_SPAN=$(SLICE_SRAM_CLOCK_SPAN) \
   LEAF_MARGIN=$(SLICE_LEAF_MARGIN)
-SLICE_REPAIR_SETTINGS := HOLD_MARGIN=$(SLICE_HOLD_MARGIN)
+SLICE_REPAIR_SETTINGS := HOLD_MARGIN=$(SLICE_HOLD_MARGIN) SETUP_MARGIN=$(SLICE_SETUP_MARGIN) \
+  SLEW_MARGIN=$(SLICE_SLEW_MARGIN)
 
 # Routing on M2 to M6 (M1 holds the cell pins and rails)
 SLICE_SIGNAL_LAYERS := M2-M6
@@ -77,8 +80,9 @@ SLICE_ROUTE_SETTINGS := SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) CLOCK_LAYERS=$(SLIC
 SLICE_ECO_SETUP_MARGIN := 10
 SLICE_ECO_HOLD_MARGIN := 10
 SLICE_ECO_SLEW_MARGIN := 30
-# The ECO routes the whole slice again, so it takes more threads than the
-# other stages, pinned like them.
+# Detailed routing and the ECO, which routes the whole slice again, take more
+# threads than the other stages, pinned like them.
+SLICE_ROUTE_THREADS ?= 12
 SLICE_ECO_THREADS ?= 12
 SLICE_ECO_SETTINGS := ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN)
@@ -225,11 +229,12 @@ $(SLICE_BUILD)/5_global_route.odb: $(SLICE_STAMPS)/global_route.hash
 
 # Detailed route
 $(SLICE_STAMPS)/route.hash: $(SLICE_BUILD)/5_global_route.odb FORCE
-	@$(HASH) $@ "$(SLICE_ROUTE_SETTINGS) $(SLICE_PNR_SETTINGS)" $(SLICE_BUILD)/5_global_route.odb \
+	@$(HASH) $@ "$(SLICE_ROUTE_SETTINGS) $(SLICE_PNR_SETTINGS) ROUTE_THREADS=$(SLICE_ROUTE_THREADS)" \
+	  $(SLICE_BUILD)/5_global_route.odb \
 	  $(SLICE_SDC) $(SLICE_FLOW)/route.tcl $(SLICE_REPORTS_TCL)
 
 $(SLICE_BUILD)/5_route.odb: $(SLICE_STAMPS)/route.hash
-	$(call slice_stage,$(SLICE_BUILD)/5_global_route.odb,$(SLICE_FLOW)/route.tcl,slow fast)
+	$(call slice_stage,$(SLICE_BUILD)/5_global_route.odb,$(SLICE_FLOW)/route.tcl,slow fast,,$(SLICE_ROUTE_THREADS))
 
 # Timing and slew ECO on the routed database
 $(SLICE_STAMPS)/eco.hash: $(SLICE_BUILD)/5_route.odb FORCE
