@@ -169,3 +169,26 @@ the specification.
      - high
      - The slice abstract has M6 as drawn, supply straps open as pins, and the top routes on it.
      - Not yet routed.
+
+Resets across the levels and events back to back
+-------------------------------------------------
+
+Both faults were shown by legal inputs at the top's ports after the design had
+been laid out, and both changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A warm reset that only one core edge samples reset the top's registers one edge before the slices, which register ``rst_n`` at their boundary. A slice still answered a request made before the reset, the merge stage, already out of reset, took the answer, and a candidate of the cut event led the next event's packet.
+     - high
+     - The top's own registers take both resets through one more register stage, so both levels enter and leave each reset at the same edge.
+     - ``warm_reset``: ten one-edge resets at points of a search and of a 256-candidate packet, each followed by an event at the first accepted edge.
+   * - Two events of 256 tracks back to back, the first with its tracks at its end and the second with its tracks at its start. With 3 lanes the second trailer left 616 to 620 cycles after its last beat, and a configuration word 600 cycles after that beat was dropped.
+     - high
+     - ``LANES`` = 4. The specification's timing section derives the bound for two events.
+     - ``overflow``: two such pairs, with stubs and with empty stations, each followed by a configuration word 600 cycles after the second event's last beat.

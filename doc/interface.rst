@@ -372,7 +372,7 @@ the reset input in its new state (edge 0).
    * - Event
      - What is seen
    * - ``rst_n`` falls
-     - Beats sampled from edge 1 on are lost. From edge 4 on, ``cand_valid`` is 0 and stays 0 until the reset ends. An output packet already started ends without a trailer. Configuration and ``pll_locked`` are unchanged.
+     - Beats sampled from edge 0 on are lost. From edge 4 on, ``cand_valid`` is 0 and stays 0 until the reset ends. An output packet already started ends without a trailer. Configuration and ``pll_locked`` are unchanged.
    * - ``rst_n`` rises
      - The first beats accepted are those sampled at edge 4. A common first at edge 4 opens an event normally. Event numbers restart at 0.
    * - ``pll_rst_n`` falls, or the PLL loses lock

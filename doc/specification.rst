@@ -106,7 +106,7 @@ Slice
    * - Track writer
      - a 32-entry queue, the per-event track count and the track buffer write
    * - Search lanes
-     - ``LANES`` copies (planned 3, accepted 2 to 4), each with its projection, window compare and best-stub registers
+     - ``LANES`` = 4 copies (the requirements accept 2 to 4), each with its projection, window compare and best-stub registers
    * - Bank arbiters
      - one per stub bank, with slot priority and round robin
    * - Cleaner
@@ -178,13 +178,40 @@ its slot if that lane asks, and otherwise the asking lane next in round-robin
 order after the last one granted. A lane that finished a station early (sparse
 bins) can so go ahead on free banks, but it is never behind its own slots,
 because in its own slot it needs at most four cycles for a bin of four words. A
-track therefore takes at most 16 cycles however the lanes meet, and an event's
-search takes at most ceil(32 / LANES) x 16 cycles plus the pipeline. Two lanes
+track therefore takes at most 16 cycles however the lanes meet. Two lanes
 never wait on each other, so the arbitration cannot deadlock or livelock.
 
 Tracks are handed to the lanes in slot order as lanes become free. Only
-occupied words are read, so a station with no stubs costs nothing beyond the
-wait for the next window.
+occupied words are read, but a lane loads its next track only at a window
+boundary, so each lane starts a track every 16 cycles whatever the stations
+hold. Sparse bins shorten only a lane's last track, and full bins are the
+slowest case.
+
+The search starts when the slice has sampled ``in_event_done`` and its track
+queue is drained. The first result entry is taken by the merge at most
+16 x ceil(32 / ``LANES``) + c cycles after the slice samples
+``in_event_done``, with c = 34 for 4 lanes and 30 for 2 or 3, for any stub
+occupancy and any placement of the tracks in bins, with or without bank
+contention. The rest follow at one entry per cycle, the end marker last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - First result entry, tracks already in the buffer
+     - With 16 tracks still in the queue
+   * - 2
+     - 286 cycles
+     - 304 cycles
+   * - 3
+     - 206 cycles
+     - 224 cycles
+   * - 4
+     - 162 cycles
+     - 180 cycles
+
+The second column applies to an event whose last 32 tracks arrive in its last
+16 beats, which leaves up to 18 cycles of queue to drain.
 
 Cleaner
 ~~~~~~~
@@ -266,8 +293,8 @@ every slice its default ``SECTOR_k`` before the first event.
 Timing of an event
 ------------------
 
-With full occupancy, ``LANES`` = 3 and every track of the event in its last 16
-beats:
+With full occupancy, ``LANES`` = 4 and every track of the event in its last 16
+beats, slice 0's last:
 
 .. list-table::
    :header-rows: 1
@@ -278,22 +305,35 @@ beats:
      - 6
    * - track queue drained (32 tracks in the last 16 beats)
      - 22
-   * - search, 11 tracks per lane at 16 cycles, plus pipeline
-     - about 205
-   * - last cleaning and copy to the result buffer
-     - about 210
+   * - search, 8 tracks per lane at 16 cycles, cleaning and copy; first result entry of slice 0
+     - about 185
    * - 256 candidates through the merge at one per cycle
-     - about 470
+     - about 440
    * - chain stages, filter, trailer, output register
-     - about 480
+     - about 445
 
-With 2 lanes the search ends near 285 and the trailer near 560. With 4 lanes
-the search ends near 160. Every case lies inside the 600-cycle bound. The bound
-on a track's search (16 cycles) holds under any contention, so these figures are
-also worst cases. Each event half of the banks and the track buffer is released
-before the event after next can start writing into it, 900 cycles after the
-event's first beat. The merge needs at most 257 of the 450 cycles per event, so
-the sustained rate is one event per 450 cycles.
+The bound on a track's search (16 cycles) holds under any contention and the
+first result entry under any stub occupancy, so these figures are also the
+worst case of one event. Each event half of the banks and the track buffer is
+released before the event after next can start writing into it, 900 cycles
+after the event's first beat. The merge needs at most 257 of the 450 cycles per
+event, so the sustained rate is one event per 450 cycles.
+
+Two events back to back bind harder. The merge sends entries in event order,
+so an event's packet can only follow the trailer of the event before. Take an
+event A whose 256 tracks arrive in its last 128 cycles, slice 0's last, and an
+event B whose common first follows 450 cycles after A's, with its n tracks in
+its first ceil(n / 2) cycles. B's last beat then comes ceil(n / 2) cycles after
+A's, and B's n + 1 beats can leave only after A's trailer. B's trailer leaves
+within 600 cycles of its last beat only if A's trailer leaves within
+600 + ceil(n / 2) - (n + 1) cycles of A's last beat, which is 471 cycles for
+n = 256 and more for fewer tracks. With 4 lanes A's trailer leaves at most
+about 445 cycles after its last beat, for any stub occupancy, so B's leaves by
+about 575 and a configuration word 600 cycles after B's last beat is written.
+The bench run ``overflow`` measures such pairs: 444 and 573 cycles with stubs
+near most projections, 432 and 561 with empty stations. With 3 lanes A's
+trailer would leave about 45 cycles later and B's misses the bound (619
+cycles).
 
 Clocks and resets
 -----------------
