@@ -304,7 +304,7 @@ samples the reset input in its new state.
    * - Reset
      - What it does
    * - ``rst_n`` low (warm reset)
-     - Resets the core clock domain. Beats sampled from edge 0 on are lost, ``cand_valid`` is 0 from edge 4 on, and an output packet already started ends without a trailer. The configuration and ``pll_locked`` are kept, and the PLL stays locked.
+     - Resets the core clock domain. Beats sampled from edge 0 on are lost, and configuration words from edge 2 on, ``cand_valid`` is 0 from edge 4 on, and an output packet already started ends without a trailer. The configuration and ``pll_locked`` are kept, and the PLL stays locked.
    * - ``rst_n`` high
      - Beats sampled at edge 4 are the first accepted, and a common first at edge 4 opens an event. Event numbers restart at 0.
    * - ``pll_rst_n`` low, or loss of lock (cold reset)

@@ -337,7 +337,7 @@ Requests that meet
    * - A valid beat that is not a configuration word while no event is open, without a common first
      - discarded; counted as a framing error when its first is set
    * - A beat or configuration word during reset
-     - discarded, not counted
+     - discarded, not counted. A configuration word sampled at edge 0 or 1 of a warm reset (see Resets at the ports) is taken as if it had come just before the reset.
 
 Timing at the ports
 -------------------
@@ -372,7 +372,7 @@ the reset input in its new state (edge 0).
    * - Event
      - What is seen
    * - ``rst_n`` falls
-     - Beats sampled from edge 0 on are lost. From edge 4 on, ``cand_valid`` is 0 and stays 0 until the reset ends. An output packet already started ends without a trailer. Configuration and ``pll_locked`` are unchanged.
+     - Beats sampled from edge 0 on are lost, and configuration words from edge 2 on. From edge 4 on, ``cand_valid`` is 0 and stays 0 until the reset ends. An output packet already started ends without a trailer. Configuration and ``pll_locked`` are unchanged.
    * - ``rst_n`` rises
      - The first beats accepted are those sampled at edge 4. A common first at edge 4 opens an event normally. Event numbers restart at 0.
    * - ``pll_rst_n`` falls, or the PLL loses lock

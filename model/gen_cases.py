@@ -719,7 +719,15 @@ def run_config():
               (4, (12 << 8) | 36), (5, (10 << 8) | 50), (6, (10 << 8) | 60), (7, (10 << 8) | 70),
               (0x40, 0)]
     start = case.config(close + CONFIG_GAP, writes) + CONFIG_SETTLE
-    case.random_event(start, tracks=160)
+    close = case.random_event(start, tracks=160)
+
+    # sector writes sampled in the first edges of a warm reset are lost
+    step = close + CONFIG_GAP
+    accept = case.warm_reset(step, 10)
+    for offset in (1, 2, 3):
+        case.put(step + offset, 4, case.config_word(offset - 1, (10 << 8) | 40))
+        case.put(step + offset, 5, case.config_word(offset + 2, (10 << 8) | 40))
+    case.random_event(accept + CONFIG_SETTLE, tracks=160)
     return case
 
 

@@ -42,6 +42,10 @@ WRITE_GUARD = 6
 # from the first edge that samples rst_n high (edge 0)
 RESET_ACCEPT = 4
 
+# Configuration words sampled at the first edges of a warm reset are still
+# taken, because the reset reaches the top's copy only after them
+RESET_CONFIG_EDGES = 2
+
 MASK32 = (1 << 32) - 1
 
 
@@ -371,20 +375,45 @@ class Model:
                 self.accept_from = index + RESET_ACCEPT
         if step.rst_n == 0:
             if self.rst_previous == 1 and not step.pll_pulse:
+                self.late_config = (index + RESET_CONFIG_EDGES, self.config_state(index))
                 self.reset(index, cold=False)
                 self.fall_step = index
-                for beat in step.beats[4:]:
-                    if beat is not None and is_config(beat[2]):
-                        raise ModelError("configuration word on the reset edge at step %d" % index)
             self.accept_from = None
         elif self.rst_previous == 0:
             self.accept_from = index + RESET_ACCEPT
             start = getattr(self, "fall_step", 0) - WRITE_GUARD
             self.guards.append((start, index + RESET_ACCEPT))
         self.rst_previous = step.rst_n
+        late = getattr(self, "late_config", None)
+        if late is not None and index < late[0]:
+            self.late_words(index, step, late[1])
         if self.accept_from is None or index < self.accept_from:
             return
         self.accepted(index, step, records)
+
+    def config_state(self, index):
+        if self.current is not None:
+            return "busy"
+        if self.last_close is not None and index - self.last_close < CONFIG_PAUSE:
+            return "unknown"
+        return "idle"
+
+    def late_words(self, index, step, state):
+        """Configuration words of the first edges of a warm reset"""
+        for stream in TRACK_STREAMS:
+            beat = step.beats[stream]
+            if beat is None or not is_config(beat[2]):
+                continue
+            first, last, data = beat
+            if first or last:
+                raise ModelError("configuration word with first or last at step %d" % index)
+            if state == "unknown":
+                raise ModelError("configuration word at the start of a reset near a close at step %d" % index)
+            if state == "idle":
+                address = (data >> 54) & 0xFF
+                self.config.write(address, data & 0xFFFF)
+                if address >= SLICES:
+                    self.last_config = index
 
     def accepted(self, index, step, records):
         beats = step.beats
@@ -577,7 +606,7 @@ def build_event(stations, tracks, track_offset=0):
 
 
 def reset_steps():
-    return [Step(rst_n=0) for _ in range(4)] + [Step() for _ in range(3)]
+    return [Step(rst_n=0) for _ in range(4)] + [Step() for _ in range(RESET_ACCEPT)]
 
 
 def run_steps(*parts):
