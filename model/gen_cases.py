@@ -721,12 +721,14 @@ def run_config():
     start = case.config(close + CONFIG_GAP, writes) + CONFIG_SETTLE
     close = case.random_event(start, tracks=160)
 
-    # sector writes sampled in the first edges of a warm reset are lost
+    # Sector writes at edges 1, 2 and 3 of a warm reset: the first is taken
+    # and the others are lost, also in the copy that the top sends the slice
+    # again after the reset.
     step = close + CONFIG_GAP
     accept = case.warm_reset(step, 10)
-    for offset in (1, 2, 3):
-        case.put(step + offset, 4, case.config_word(offset - 1, (10 << 8) | 40))
-        case.put(step + offset, 5, case.config_word(offset + 2, (10 << 8) | 40))
+    for offset, low, other in ((1, 40, 20), (2, 50, 30), (3, 60, 70)):
+        case.put(step + offset, 4, case.config_word(0, (10 << 8) | low))
+        case.put(step + offset, 5, case.config_word(5, (10 << 8) | other))
     case.random_event(accept + CONFIG_SETTLE, tracks=160)
     return case
 
