@@ -418,11 +418,13 @@ clock pins on its inner edge, facing the central channel.
     south strip     lower trunk, station halfway along the row
     west strip: port registers, route decision     PLL centered on the south edge
 
-The slice is sized from its first synthesis, not from the plan's estimate. It
-holds 13,710 flops, which become scan flops of about 0.365 um2 each
-(5,000 um2), 3,760 um2 of other cells and nine SRAMs of 8.36 x 28 um
-(2,110 um2). At 53% utilization that is 20,400 um2, so the core is a
-142.56 um square (a whole number of rows and sites) and the die 144.72 um. The
+The slice is sized from its placement with ``LANES`` = 4, not from the plan's
+estimate. Placed, it holds 9,826 um2 of cells, 14,737 scan flops among them,
+and nine SRAMs of 8.36 x 28 um (2,107 um2). At 53% utilization that is
+22,510 um2, so the core is a 150.12 um square (a whole number of rows and
+sites) and the die 151.2 um. With 3 lanes the die was 144.72 um, and the
+fourth lane took that slice to 64% with its hold buffers, and its global
+route was still removing overflow after twelve extra iterations. The
 eight stub banks stand in two columns of four along the east and west edges
 with their pins facing inward (the west column mirrored), the track buffer sits
 near the input edge, and the lanes and the cleaner fill the middle, with the
@@ -434,9 +436,10 @@ and the central channel is 11.88 um, a whole number of rows. The die
 is the four slices and three channels wide plus a west strip (port registers
 and route decision, about 40 um) and an east strip (merge end, filter and
 output registers, about 32 um). It is the two rows and the central channel high
-plus a south strip (the 28 um PLL, its 4 um keep-out and a trunk band of about
-26 um for 450 wires on M4 and M6 at half use) and a north strip for the upper
-trunk (about 30 um). With the 144.72 um slice that is about 687 x 390 um. The
+plus a south strip (the 28 um PLL, its 4 um keep-out and a trunk band of 46 um
+for about 1,000 wires near the station on M2, M4 and M6 at half use) and a
+north strip for the upper trunk (50 um). With the 151.2 um slice that is
+712.8 x 443.61 um. The
 PLL is centered on the south edge with a 4 um cell keep-out and routing
 blockages on M1 to M6 over it.
 

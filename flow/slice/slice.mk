@@ -25,16 +25,15 @@ SLICE_SYNTH_SETTINGS := VT=$(SLICE_SYNTH_VT) DONT_USE=$(DONT_USE_CELLS)
 SLICE_ORFS := $(SLICE_BUILD)/orfs
 SLICE_ORFS_RESULTS := $(SLICE_ORFS)/results/asap7/$(SLICE)/base
 
-# Floorplan (um). The core is sized from the first synthesis for 53%
-# utilization after placement: 13,600 scan flops (4,960 um2), 3,760 um2 of
-# other cells and 2,110 um2 of SRAM, over 0.53, give 20,400 um2. Taps, port
-# buffers and repair add about as much as timing repair takes back. The
-# margin of two rows leaves the die at 144.72 um.
-SLICE_CORE_WIDTH := 143.64
-SLICE_CORE_HEIGHT := 143.64
+# Floorplan (um). The core is sized for 53% utilization after placement: with
+# LANES = 4 the placed slice holds 9,826 um2 of cells (14,737 scan flops among
+# them) and 2,107 um2 of SRAM, which over 0.53 give 22,510 um2, a square of
+# 556 rows and 2,780 sites. The margin of two rows leaves the die at 151.2 um.
+SLICE_CORE_WIDTH := 150.12
+SLICE_CORE_HEIGHT := 150.12
 SLICE_CORE_MARGIN := 0.54
 SLICE_TRACK_BUFFER_Y := 16.2
-SLICE_CLEANER_Y := 104
+SLICE_CLEANER_Y := 108
 SLICE_CLEANER_DENSITY := 0.60
 SLICE_PIN_PITCH := 0.192
 SLICE_MACRO_HALO := 2
@@ -57,7 +56,7 @@ SLICE_GATE_SINKS := 30
 SLICE_GATE_SPAN := 50
 SLICE_SRAM_CLOCK_SPAN := 40
 SLICE_LEAF_MARGIN := 6
-SLICE_HOLD_MARGIN := 20
+SLICE_HOLD_MARGIN := 15
 SLICE_SETUP_MARGIN := 20
 SLICE_SLEW_MARGIN := 20
 SLICE_CTS_SETTINGS := CLOCK_ROOT=$(SLICE_CLOCK_ROOT) CLOCK_GATE=$(SLICE_CLOCK_GATE) \
