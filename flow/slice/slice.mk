@@ -34,7 +34,11 @@ SLICE_CORE_HEIGHT := 150.12
 SLICE_CORE_MARGIN := 0.54
 SLICE_TRACK_BUFFER_Y := 16.2
 SLICE_CLEANER_Y := 108
-SLICE_CLEANER_DENSITY := 0.60
+# The claim table's region is sized at half its synthesized cells' density.
+# Scan, the tree, repair and hold buffers add 18% to its cells, and at 0.60
+# the region reached 69% after repair, where legalization moved its 25,000
+# cells 10 um on average and doubled the slice's wire length (slice-r10).
+SLICE_CLEANER_DENSITY := 0.50
 SLICE_PIN_PITCH := 0.192
 SLICE_MACRO_HALO := 2
 SLICE_FLOORPLAN_SETTINGS := $(foreach v,CORE_WIDTH CORE_HEIGHT CORE_MARGIN TRACK_BUFFER_Y \
