@@ -514,3 +514,47 @@ placement parasitics. Area is standard-cell area without macros.
      - DRC passes
      - 10,165.8 (sign-off cell area)
      - ``slice-r7-signoff.rst``
+   * - slice-r8
+     - 945e1c5
+     - tmc_slice
+     - ``LANES`` = 4 in the 143.64 um core, repair with 20 ps hold margin (8,947 hold buffers, 64%); global route stopped in its twelfth overflow iteration
+     - +20.3 (repair, before hold)
+     - not recorded
+     - +20.0 (repair)
+     - overflow not removed after twelve extra iterations
+     - not run
+     - not recorded
+     - ``rtl-reset-lanes.rst``, commit 44bc0c0's message
+   * - slice-r9
+     - 945e1c5 with delay cells in hold repair (not committed)
+     - tmc_slice
+     - repair with 15 ps hold margin and delay cells (3,861, 1,097 um2 of cells added); legalization doubled the wire length; stopped in global route
+     - -175.4 (repair)
+     - -14,347.5
+     - +15.2 (SS), -13.2 (FF)
+     - not reached
+     - not run
+     - 10,975.8
+     - commit 44bc0c0's message
+   * - slice-r10
+     - 44bc0c0
+     - tmc_slice
+     - 150.12 um core for 53%, 5,289 hold buffers; legalization after repair moved the claim table's 25,215 cells 10 um on average (region at 69%) and doubled the wire length; stopped before global route
+     - -201.9 (repair)
+     - -10,043.7
+     - +24.7 (SS), -8.2 (FF)
+     - not reached
+     - not run
+     - 10,979.1
+     - commit be323d7's message
+   * - top-r29
+     - 44bc0c0
+     - tmc
+     - reset stage and 712.8 x 443.61 um die, hold stages on placeholder slice views
+     - -176.7
+     - -96,063.7
+     - +9.9 (SS), +8.1 (FF)
+     - not run
+     - not run
+     - 7,611.6
+     - ``top-r29-reset-stage.rst``
