@@ -13,33 +13,38 @@ filter, the clock and reset unit and the PLL as a black box.
 
 ![Routed top (top-r26, a2533fc): the eight slices in two rows, the PLL at the bottom middle, the top's logic in the north and south strips, the west column and the channels](doc/images/tmc_routed.png)
 
-The design is not signed off. The slice was signed off on its earlier clock
-tree (SIGNOFF PASS at cbf9ab0 and 8c8201a), but that tree had 65.9 ps of
-skew against the 40 ps of the specification. Its tree was rebuilt (slice-r7,
-`runs/slice-r7-clock-tree.rst`): on the routed slice's own extraction its
-registers and SRAM pins now arrive 205.6 to 239.0 ps after `clk` at SS, with
-33.5 ps of skew, and 206.3 to 236.6 ps (30.3 ps) in its final stage. The
-rebuilt slice is routed clean through its ECOs to GDS and views, setup
-+28.2 ps at SS and hold +8.9 ps at FF by the final stage's report. Its whole
-sign-off run ends SIGNOFF FAIL (22 groups passed, `runs/slice-r7-signoff.rst`):
-the new SRAM clock balance hung 11 SRAM clock pins on gated nets, which fails
-equivalence to the netlist and the RTL, every bench on the final netlist, and
-so the power and IR analyses that need its workload (fixed in 7e1dcc1, not
-yet rebuilt); electrical fails on the scan enable of 8 clock gate clones
-(0.330 ns at SS against 0.32 ns). The slice must be rebuilt from its tree
-stage and is open.
+The design is not signed off. Two function faults at the top's ports changed
+the RTL after its layout (`runs/rtl-reset-lanes.rst`): a warm reset that only
+one core edge samples left a candidate of the cut event in the next packet,
+because the top's registers left reset one edge before the slices, and the
+second of two back-to-back events of 256 tracks left its trailer 619 cycles
+after its last beat. The top's registers now take the slices' reset stage,
+`LANES` is 4, and the bench covers both (426f704 and 28ce7c2). Both levels must
+therefore be laid out again, and no layout of this RTL is routed yet.
 
-The top's next pass is built up to its hold stages on the placeholder slice
-views. It has a new power grid with bump pins inside M9's width rule and feed
-onto every slice strap (top-r27, `runs/top-r27-power-grid.rst`), a clock
-trunk of its own design in place of the tree builder's (top-r27 and top-r28,
-`runs/top-r27-clock-tree.rst`, `runs/top-r28-grid-and-tree.rst`), sized link
-buffers with one tie cell per input, and a slice abstract whose M6 is drawn as
-the slice has it, so that the top routes and signs off on one view. The top
-was last routed and signed off in top-r26 (be34df6, SIGNOFF OPEN), and the
-figures of the routed top below are from that run. The table gives what is
-measured, with the commit and run of each figure; `runs/runs.rst` lists the
-runs and their records.
+The fourth lane takes the slice from 58% to 64% of its old 143.64 um core once
+its hold buffers are in, and there its global route did not converge
+(slice-r8). The core is now sized for 53% placed utilization, a 150.12 um
+square in a 151.2 um die (44bc0c0), which exceeds the locked die-area goal of
+20,950 um2; that goal was set for the 3-lane slice and is listed in
+`signoff/pending`. In the larger core, legalization after hold repair still
+doubled the wire length (slice-r10, setup -201.9 ps at SS before routing),
+because the claim table's placement region was 69% full; the region is now
+sized at half density (slice-r11, see the runs table). The earlier slice, with
+3 lanes, was signed off on its first clock tree (SIGNOFF PASS at cbf9ab0 and
+8c8201a) and routed clean with its rebuilt tree (slice-r7,
+`runs/slice-r7-signoff.rst`).
+
+The top's next pass (top-r29, `runs/top-r29-reset-stage.rst`) is built up to
+its hold stages on the placeholder slice views with the new RTL and the wider
+die, 712.8 x 443.61 um. It has the power grid of top-r27
+(`runs/top-r27-power-grid.rst`), its own clock trunk
+(`runs/top-r27-clock-tree.rst`, `runs/top-r28-grid-and-tree.rst`), sized link
+buffers with one tie cell per input, and routes on the slice abstract with M6
+as drawn. The top was last routed and signed off in top-r26 (be34df6,
+SIGNOFF OPEN), and the figures of the routed top below are from that run. The
+table gives what is measured, with the commit and run of each figure;
+`runs/runs.rst` lists the runs and their records.
 
 | Target | Required | Measured | Commit, run | Status |
 | --- | --- | --- | --- | --- |
@@ -52,15 +57,15 @@ runs and their records.
 | `LANES` | 2 to 4, nearest 27,000 cells | 4: with 3 the second of two back-to-back events misses the output bound (619 cycles), with 2 a single burst does (608) | 426f704, `runs/sizing-lanes.rst` | closed |
 | Slice size | estimated 27,000 cells | 65,014 in the synthesized netlist with `LANES` = 4 (58,399 with 3; estimate corrected) | 426f704, slice-r9 synthesis | corrected |
 | Top size, own logic | estimated 15,000 cells | 46,155 placed (with the fixed trunk and link buffers of top-r18); 50,678 after the tree, repair and 3,343 hold buffers (top-r21); 61,283 with 13,907 hold buffers (top-r19b); 33,038 placed before repair in top-r17 | 2f06079, top-r19; a9f11ae, top-r19b (`runs/top-r19-rebuild.rst`); c2fa2f9, top-r21 (`runs/top-r20-r21.rst`) | corrected |
-| Slice routing | no overflow, clean | rebuilt slice (slice-r7): 0 overflow, detailed routing 0 violations after seven passes (2 h 45 min at six threads); earlier slice: 0 violations in 53 minutes, sign-off routing, DRC and LVS pass | 7bc0c1f, slice-r7 (`runs/slice-r7-clock-tree.rst`); ae27bd6, slice-r3; 7b4e08d, slice sign-off run | closed at the router; sign-off of slice-r7 not run |
-| Slice clock tree | insertion at most 250 ps, skew 40 ps, port registers within 30 ps of the mean | slice-r7 on the routed slice's own extraction: 205.6 to 239.0 ps at SS (skew 33.5 ps), 138.5 to 166.6 ps at FF (28.1 ps), port registers within 12.6 ps; the earlier tree, with the clock gates lifted into the leaves, had 65.9 ps | 7bc0c1f, slice-r7 (`runs/slice-r7-clock-tree.rst`); its final stage 206.3 to 236.6 ps (30.3 ps) | met on the routed slice, but 11 SRAM clock pins stand on gated nets (`runs/slice-r7-signoff.rst`), so the tree is rebuilt next |
-| Slice setup and hold, SS and FF, extracted | met | setup +10.7 ps at SS, hold +2.5 ps at FF (sign-off); a Vt ECO on the routed database moved 106 cells on the result buffer's read path one Vt down, with no wire changed (the corrected routing ECO had left -14.0 ps on 6 endpoints) | cbf9ab0, slice sign-off run of the Vt ECO (`runs/slice-r5-eco.rst`); the rebuilt slice (slice-r7) misses setup by 36.8 ps at SS and hold by 0.9 ps at FF after routing, before its ECO, whose repair reads +10.2 ps and +10.7 ps on the estimate | open for slice-r7 until its ECO and sign-off run |
-| Slice IR drop | 0.6% (the slice's share of 2%) | 0.36% VDD, 0.33% VSS with the denser grid (slice-r3: 1.65% and 1.70%) | 1181d56, slice-r4; passes in the whole sign-off run of slice-r5 | closed at the slice level |
-| Slice slew | 0.32 ns | met (electrical passes at every corner and in both modes); 0.433 ns on 1,874 pins before the routing ECO (slice-r5) | cbf9ab0, slice sign-off run of the Vt ECO | closed |
-| Slice utilization | 53% | 53.2% placed; 58.6% routed by the sign-off figure (9,916 um2 of cells with taps and 2,107 um2 of SRAM in a 20,632 um2 core), after the clock tree, hold buffers and the ECOs | slice-r1; cbf9ab0, slice sign-off run; `make check-targets` 58.6% at 8c8201a (within its 45 to 60% band) | open: the routed figure is over the plan |
+| Slice routing | no overflow, clean | rebuilt slice (slice-r7): 0 overflow, detailed routing 0 violations after seven passes (2 h 45 min at six threads); earlier slice: 0 violations in 53 minutes, sign-off routing, DRC and LVS pass | 7bc0c1f, slice-r7 (`runs/slice-r7-clock-tree.rst`); ae27bd6, slice-r3; 7b4e08d, slice sign-off run | open: measured on the 3-lane slice; the 4-lane slice is not routed yet |
+| Slice clock tree | insertion at most 250 ps, skew 40 ps, port registers within 30 ps of the mean | slice-r7 on the routed slice's own extraction: 205.6 to 239.0 ps at SS (skew 33.5 ps), 138.5 to 166.6 ps at FF (28.1 ps), port registers within 12.6 ps; the earlier tree, with the clock gates lifted into the leaves, had 65.9 ps | 7bc0c1f, slice-r7 (`runs/slice-r7-clock-tree.rst`); its final stage 206.3 to 236.6 ps (30.3 ps) | open: measured on the 3-lane slice; the 4-lane slice is not routed yet |
+| Slice setup and hold, SS and FF, extracted | met | setup +10.7 ps at SS, hold +2.5 ps at FF (sign-off); a Vt ECO on the routed database moved 106 cells on the result buffer's read path one Vt down, with no wire changed (the corrected routing ECO had left -14.0 ps on 6 endpoints) | cbf9ab0, slice sign-off run of the Vt ECO (`runs/slice-r5-eco.rst`); the rebuilt slice (slice-r7) misses setup by 36.8 ps at SS and hold by 0.9 ps at FF after routing, before its ECO, whose repair reads +10.2 ps and +10.7 ps on the estimate | open: measured on the 3-lane slice; the 4-lane slice is not routed yet |
+| Slice IR drop | 0.6% (the slice's share of 2%) | 0.36% VDD, 0.33% VSS with the denser grid (slice-r3: 1.65% and 1.70%) | 1181d56, slice-r4; passes in the whole sign-off run of slice-r5 | open: measured on the 3-lane slice; the 4-lane slice is not routed yet |
+| Slice slew | 0.32 ns | met (electrical passes at every corner and in both modes); 0.433 ns on 1,874 pins before the routing ECO (slice-r5) | cbf9ab0, slice sign-off run of the Vt ECO | open: measured on the 3-lane slice; the 4-lane slice is not routed yet |
+| Slice utilization | 53% | 53.2% placed; 58.6% routed by the sign-off figure (9,916 um2 of cells with taps and 2,107 um2 of SRAM in a 20,632 um2 core), after the clock tree, hold buffers and the ECOs | slice-r1; cbf9ab0, slice sign-off run; `make check-targets` 58.6% at 8c8201a (within its 45 to 60% band) | open: the 4-lane core is sized for 53% placed (44bc0c0); its placed figure stands in the runs table (slice-r11) |
 | SLVT share | at most 28% of cells | slice 2.0% after the Vt ECO, top 0% | cbf9ab0 (`5_eco_vt` cell mix), top-r13 | closed |
-| Top setup at SS, placed | WNS no worse than -50 ps | -215.5 ps with ideal clocks on the signed-off slice's views, on the reset synchronizer's paths into the ingress configuration (1,037 endpoints) (top-r19); -49.5 ps with early slice views (top-r11) | 2f06079, top-r19; 3c276e0, top-r11 | open |
-| Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | flat across both levels, extracted (top-r26): 402.0 to 699.2 ps at SS, skew 297.2 ps; 259.2 to 469.6 ps at FF, skew 210.4 ps; in shift from `test_clk` 456.5 to 753.7 ps at SS; sign-off port skew 150.7 ps at SS against 49.9 ps; after the tree with placement parasitics the top's registers arrive at 466.0 to 824.4 ps at SS (top-r24), most between 450 and 700 ps by unit (`runs/top-r24-route.rst`), so the tree itself is too slow, not only its tail | a2533fc, top-r26, `make flat-timing` and sign-off run (`runs/top-r26-final.rst`); 567a65b, top-r24. With the top's own trunk (top-r28, placement parasitics, the placeholder slice view with the slice's 250 ps budget, an estimate): both levels 531.3 to 586.2 ps at SS (skew 54.9 ps) and 329.5 to 394.9 ps at FF (65.4 ps), port registers within 27.1 ps of the mean; in shift 599.8 to 654.6 ps from `test_clk` at SS (top-r27d) | 32e623f, top-r28 (`runs/top-r28-grid-and-tree.rst`); 230450a, top-r27d | open: shift insertion delay; routed figures not measured |
+| Top setup at SS, placed | WNS no worse than -50 ps | -176.7 ps at SS after the hold stages on placeholder slice views (top-r29, the new reset stage into the ingress configuration); -215.5 ps with ideal clocks on the signed-off slice's views, on the reset synchronizer's paths into the ingress configuration (1,037 endpoints) (top-r19); -49.5 ps with early slice views (top-r11) | 44bc0c0, top-r29 (`runs/top-r29-reset-stage.rst`); 2f06079, top-r19; 3c276e0, top-r11 | open |
+| Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top-r29 on the placeholder slice view with the wider die (an estimate, placement parasitics): 554.7 to 605.4 ps at SS (skew 50.7 ps), 348.7 to 408.0 ps at FF (59.3 ps), over 595 ps at the slices; flat across both levels, extracted (top-r26): 402.0 to 699.2 ps at SS, skew 297.2 ps; 259.2 to 469.6 ps at FF, skew 210.4 ps; in shift from `test_clk` 456.5 to 753.7 ps at SS; sign-off port skew 150.7 ps at SS against 49.9 ps; after the tree with placement parasitics the top's registers arrive at 466.0 to 824.4 ps at SS (top-r24), most between 450 and 700 ps by unit (`runs/top-r24-route.rst`), so the tree itself is too slow, not only its tail | 44bc0c0, top-r29; a2533fc, top-r26, `make flat-timing` and sign-off run (`runs/top-r26-final.rst`); 567a65b, top-r24. With the top's own trunk (top-r28, placement parasitics, the placeholder slice view with the slice's 250 ps budget, an estimate): both levels 531.3 to 586.2 ps at SS (skew 54.9 ps) and 329.5 to 394.9 ps at FF (65.4 ps), port registers within 27.1 ps of the mean; in shift 599.8 to 654.6 ps from `test_clk` at SS (top-r27d) | 32e623f, top-r28 (`runs/top-r28-grid-and-tree.rst`); 230450a, top-r27d | open: shift insertion delay; routed figures not measured |
 | Top setup and hold after the tree | met | sign-off on the routed top-r26 (extracted, one corner at a time): setup -125.8 ps at SS (565 endpoints, the worst from `scan_in[32]` into the ingress's latest-clocked corner), hold -32.5 ps at SS, -25.6 ps at TT, -30.7 ps at FF (the merge stages' slice FIFOs), output hold -2.0 ps at FF; before routing, one corner a session, placement parasitics: top-r24 (the wider slice-crossing test, 15 nets split) setup -141.9 ps at SS (TNS -19,494.7), hold +10.5 ps at SS and +9.6 ps at FF with 3,650 hold buffers, the worst path launched 240 ps after its capture clock; at global route (both corners in one session) top-r26 setup -151.1 ps at SS; top-r23 (the slice-crossing buffers put the detour over the slices into the timing) setup -121.2 ps at SS (TNS -14,367.0), hold +14.0 ps at SS and +8.3 ps at FF; top-r21 (clock gates on their leaves, 3,343 hold buffers) setup -64.6 ps at SS, hold +10.9 ps at SS and +9.7 ps at FF; top-r19 (repair in one two-corner session, 13,443 hold buffers) setup -83.5 ps at SS, hold -69.8 ps at SS and -79.9 ps at FF; top-r19b (hold repair one corner a session, 13,907 hold buffers) setup -156.9 ps at SS, hold met at SS and -43.2 ps at FF | a2533fc, top-r26 sign-off run; 567a65b, top-r24; 8228c27, top-r26; 6ca783e, top-r23; c2fa2f9, top-r21; 2f06079, top-r19; a9f11ae, top-r19b. top-r28 after the hold stages (placeholder slice views): setup -159.4 ps at SS (TNS -82,078.6, the cold reset into the ingress configuration and the merge links), hold +10.0 ps at SS and +8.8 ps at FF; `scan_in[32]` now meets setup by 92.9 ps | 32e623f, top-r28 | open: SS setup |
 | Top slew | 0.32 ns | top-r26 sign-off: 667 pins over at SS (worst 0.898 ns), 420 at TT, 372 at FF (0.992 ns): 387 on nets of the fixed BUFx2 link and trunk buffers across long wires, 248 on three tie nets (one TIELO drives 223 inputs across the die) | a2533fc, top-r26 sign-off run. The link and trunk buffers are now sized and repeated by wire length and every tied input has its own tie cell; top-r27d finds no slew or capacitance miss at placement, and a post-route repair stage is written but not run | a2533fc, top-r26; 230450a, top-r27d (`runs/top-r27-clock-tree.rst`) | open until routed |
 | Top routing | no overflow, clean | top-r26: global route 9 overflow (M4 5, M6 4) in two routing cells of capacity 0 at the slices' right edges (listed miss); detailed routing (twelve iterations, 1 h 46 min at twelve threads) left 18 markers, and the routing ECO on their ten nets (ten iterations, 1 h 10 min) left 16, all M6 at the slices' right edges, 7 of them shorts with the slices' supply straps; sign-off routing finds the same 16 and 7 shorts on V6; final database and GDS written (`runs/top-r26-final.rst`, `runs/top-r24-route.rst`); earlier: top-r25 261, top-r24 and top-r23 routed with misplaced obstructions, 4,519 first pass (top-r21), 13,678 (top-r19), top-r17's dirty route (92,045 markers) | a2533fc, top-r26 (routed from 8228c27's global route). The markers, the LVS shorts and the `macros` item came from routing on a view whose M6 differed from the slice abstract; the abstract now has M6 as drawn and the routing view is gone (f9146b3), not routed since | a2533fc, top-r26; f9146b3 | open: 9 overflow, 16 markers until the next route |
@@ -102,7 +107,7 @@ show it. A row without such a run is open.
 
 | Criterion | Run, commit | Figure | Status |
 | --- | --- | --- | --- |
-| The slice signs off | slice-r6 whole sign-off run, 8c8201a (`runs/top-r26-final.rst`); slice-r7, 7bc0c1f | SIGNOFF PASS, 28 checks, on the earlier tree; the rebuilt slice's whole run (c44b853) ends SIGNOFF FAIL on its SRAM clock fault and a slew miss | open |
+| The slice signs off | slice-r6 whole sign-off run, 8c8201a (`runs/top-r26-final.rst`); slice-r7, 7bc0c1f | SIGNOFF PASS, 28 checks, on the 3-lane slice with its earlier tree; the rebuilt 3-lane slice ends SIGNOFF FAIL (c44b853); the 4-lane slice of the current RTL is not routed | open |
 | The top signs off | top-r26 whole sign-off run, be34df6 (`runs/top-r26-signoff-full.rst`) | SIGNOFF OPEN, 21 groups pass; macros, routing, ir, drc, lvs, slack, clocks and electrical open | open |
 | Flat timing meets every target in both modes | `make flat-timing` on top-r26, a2533fc (`runs/top-r26-final.rst`) | func setup -123.5 ps at SS; hold -34.0 ps at SS and -30.7 ps at FF in both modes; insertion delay up to 699.2 ps and skew 297.2 ps at SS | open |
 | LVS passes with the PLL abstract | slice-r6 whole run, 8c8201a; top-r26 whole run, be34df6, with `tmc_pll` a black box on its LEF pins | slice passes; top 0 of 52,510 nets open, but 2 supply shorts at the router's markers | open for the top |
