@@ -192,3 +192,7 @@ been laid out, and both changed the RTL.
      - high
      - ``LANES`` = 4. The specification's timing section derives the bound for two events.
      - ``overflow``: two such pairs, with stubs and with empty stations, each followed by a configuration word 600 cycles after the second event's last beat.
+   * - The fourth lane took the 143.64 um slice to 64% once its hold buffers were in, and its global route did not converge. In a core sized for 53%, the claim table's region reached 69% after repair, and legalization moved its 25,215 cells 10 um on average, which doubled the wire length and left setup at -201.9 ps.
+     - high
+     - The core is sized for 53% placed utilization with 4 lanes (150.12 um, die 151.2 um), and the claim table's region for half its cells' density.
+     - slice-r11: legalization after repair adds 0.7% of wire length, setup +23.0 ps at SS and hold +14.5 ps at FF before routing; not yet routed.
