@@ -558,3 +558,14 @@ placement parasitics. Area is standard-cell area without macros.
      - not run
      - 7,611.6
      - ``top-r29-reset-stage.rst``
+   * - slice-r11
+     - be323d7
+     - tmc_slice
+     - 150.12 um core, claim-table region at half density; global route; detailed routing started
+     - +23.0 (repair), -41.6 (global route)
+     - 0 (repair), -842.8 (global route)
+     - +33.0 (SS), +14.5 (FF) at repair; +2.0 (FF) at global route
+     - 0
+     - not run
+     - 11,103.7
+     - ``slice-r11-placement.rst``

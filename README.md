@@ -30,7 +30,11 @@ square in a 151.2 um die (44bc0c0), which exceeds the locked die-area goal of
 `signoff/pending`. In the larger core, legalization after hold repair still
 doubled the wire length (slice-r10, setup -201.9 ps at SS before routing),
 because the claim table's placement region was 69% full; the region is now
-sized at half density (slice-r11, see the runs table). The earlier slice, with
+sized at half density. The slice then legalizes cleanly (slice-r11, be323d7,
+`runs/slice-r11-placement.rst`): 53.6% placed, setup +23.0 ps at SS and hold
++14.5 ps at FF after repair, no overflow at global route and setup -41.6 ps
+there, with the tree 219.6 to 267.1 ps (skew 47.5 ps) over the slice's budget
+in the larger core. Its detailed routing is not finished. The earlier slice, with
 3 lanes, was signed off on its first clock tree (SIGNOFF PASS at cbf9ab0 and
 8c8201a) and routed clean with its rebuilt tree (slice-r7,
 `runs/slice-r7-signoff.rst`).
@@ -62,7 +66,7 @@ table gives what is measured, with the commit and run of each figure;
 | Slice setup and hold, SS and FF, extracted | met | setup +10.7 ps at SS, hold +2.5 ps at FF (sign-off); a Vt ECO on the routed database moved 106 cells on the result buffer's read path one Vt down, with no wire changed (the corrected routing ECO had left -14.0 ps on 6 endpoints) | cbf9ab0, slice sign-off run of the Vt ECO (`runs/slice-r5-eco.rst`); the rebuilt slice (slice-r7) misses setup by 36.8 ps at SS and hold by 0.9 ps at FF after routing, before its ECO, whose repair reads +10.2 ps and +10.7 ps on the estimate | open: measured on the 3-lane slice; the 4-lane slice is not routed yet |
 | Slice IR drop | 0.6% (the slice's share of 2%) | 0.36% VDD, 0.33% VSS with the denser grid (slice-r3: 1.65% and 1.70%) | 1181d56, slice-r4; passes in the whole sign-off run of slice-r5 | open: measured on the 3-lane slice; the 4-lane slice is not routed yet |
 | Slice slew | 0.32 ns | met (electrical passes at every corner and in both modes); 0.433 ns on 1,874 pins before the routing ECO (slice-r5) | cbf9ab0, slice sign-off run of the Vt ECO | open: measured on the 3-lane slice; the 4-lane slice is not routed yet |
-| Slice utilization | 53% | 53.2% placed; 58.6% routed by the sign-off figure (9,916 um2 of cells with taps and 2,107 um2 of SRAM in a 20,632 um2 core), after the clock tree, hold buffers and the ECOs | slice-r1; cbf9ab0, slice sign-off run; `make check-targets` 58.6% at 8c8201a (within its 45 to 60% band) | open: the 4-lane core is sized for 53% placed (44bc0c0); its placed figure stands in the runs table (slice-r11) |
+| Slice utilization | 53% | 53.2% placed; 58.6% routed by the sign-off figure (9,916 um2 of cells with taps and 2,107 um2 of SRAM in a 20,632 um2 core), after the clock tree, hold buffers and the ECOs | slice-r1; cbf9ab0, slice sign-off run; `make check-targets` 58.6% at 8c8201a (within its 45 to 60% band) | open: the 4-lane core is sized for 53% placed (44bc0c0); 53.6% placed and 58.6% after repair in slice-r11 (be323d7), not routed |
 | SLVT share | at most 28% of cells | slice 2.0% after the Vt ECO, top 0% | cbf9ab0 (`5_eco_vt` cell mix), top-r13 | closed |
 | Top setup at SS, placed | WNS no worse than -50 ps | -176.7 ps at SS after the hold stages on placeholder slice views (top-r29, the new reset stage into the ingress configuration); -215.5 ps with ideal clocks on the signed-off slice's views, on the reset synchronizer's paths into the ingress configuration (1,037 endpoints) (top-r19); -49.5 ps with early slice views (top-r11) | 44bc0c0, top-r29 (`runs/top-r29-reset-stage.rst`); 2f06079, top-r19; 3c276e0, top-r11 | open |
 | Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top-r29 on the placeholder slice view with the wider die (an estimate, placement parasitics): 554.7 to 605.4 ps at SS (skew 50.7 ps), 348.7 to 408.0 ps at FF (59.3 ps), over 595 ps at the slices; flat across both levels, extracted (top-r26): 402.0 to 699.2 ps at SS, skew 297.2 ps; 259.2 to 469.6 ps at FF, skew 210.4 ps; in shift from `test_clk` 456.5 to 753.7 ps at SS; sign-off port skew 150.7 ps at SS against 49.9 ps; after the tree with placement parasitics the top's registers arrive at 466.0 to 824.4 ps at SS (top-r24), most between 450 and 700 ps by unit (`runs/top-r24-route.rst`), so the tree itself is too slow, not only its tail | 44bc0c0, top-r29; a2533fc, top-r26, `make flat-timing` and sign-off run (`runs/top-r26-final.rst`); 567a65b, top-r24. With the top's own trunk (top-r28, placement parasitics, the placeholder slice view with the slice's 250 ps budget, an estimate): both levels 531.3 to 586.2 ps at SS (skew 54.9 ps) and 329.5 to 394.9 ps at FF (65.4 ps), port registers within 27.1 ps of the mean; in shift 599.8 to 654.6 ps from `test_clk` at SS (top-r27d) | 32e623f, top-r28 (`runs/top-r28-grid-and-tree.rst`); 230450a, top-r27d | open: shift insertion delay; routed figures not measured |
