@@ -99,7 +99,11 @@ The locked limits no longer add 4 mW to the PLL, which its Liberty already
 carries on VDDA. In test mode the clock gates are held
 open, so gated registers reload in every capture cycle; test mode serves scan
 shift and capture only.
-The parent's router had refused the slice's pins (DRT-0073) because the
+After a cold reset the top sends each slice its default sector and that write
+lands in the slice at the edge at which the first accepted beat reaches it,
+with no cycle to spare (seen in a simulation of the slice alone; the bench's
+`pll_reset` run passes). A slice whose results the merge leaves waiting longer
+than the interface's 900 cycles loses results without any flag. The parent's router had refused the slice's pins (DRT-0073) because the
 slices stood off the top's M5 tracks and the abstract's obstruction came
 within 0.048 um of each pin; a reduced case found both
 (`runs/top-pin-access.rst`).
