@@ -101,7 +101,7 @@ open, so gated registers reload in every capture cycle; test mode serves scan
 shift and capture only.
 After a cold reset the top sends each slice its default sector and that write
 lands in the slice at the edge at which the first accepted beat reaches it,
-with no cycle to spare (seen in a simulation of the slice alone; the bench's
+with no cycle to spare (seen in a simulation of the top outside the bench; the bench's
 `pll_reset` run passes). A slice whose results the merge leaves waiting longer
 than the interface's 900 cycles loses results without any flag. The parent's router had refused the slice's pins (DRT-0073) because the
 slices stood off the top's M5 tracks and the abstract's obstruction came
