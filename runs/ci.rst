@@ -108,3 +108,7 @@ A fresh clone of bf4db26 (the hand-off's model check added beside the slice's
 flow steps), ``.ci/run`` with an empty HOME while the slice's ECO stage was
 starting: ``10 passed, 0 failed`` in 509 s (8.5 minutes; user 28 min). The
 slice's synthesis and placement took far less than before on this machine.
+
+A fresh clone of b76aef8 (``LANES`` = 4, the reset stage, the 151.2 um slice),
+``.ci/run`` with an empty HOME while the slice's global route ran beside it:
+``10 passed, 0 failed`` in 814 s (13.6 minutes), ``rc=0``.
