@@ -178,11 +178,11 @@ Stage times of the latest runs on this machine (15 cores):
 
 | Level and stages | Threads | Time | Run |
 | --- | --- | --- | --- |
-| slice, synthesis to detailed placement | 6 | 11 min | slice-r7 |
-| slice, clock tree, repair and global route | 6 | 10 min | slice-r7 |
+| slice, synthesis to detailed placement | 6 | 11 min (synthesis about 3 min, floorplan to detailed placement 18 min in slice-r11) | slice-r7, slice-r11 |
+| slice, clock tree, repair and global route | 6 | 10 min; 25 min for the 4-lane slice (global route's pin access 12 min) | slice-r7, slice-r11 |
 | slice, detailed routing | 6 | 2 h 45 min, beside two top runs | slice-r7 |
 | slice, ECO with its full route, Vt ECO, final stage and GDS | 12 and 6 | 2 h 1 min | slice-r7 |
-| top, floorplan to the hold stages | 8 | 35 min | top-r28 |
+| top, floorplan to the hold stages | 8 | 35 min; 56 min beside the slice's runs | top-r28, top-r29 |
 | top, detailed routing and the routing ECO | 12 | 1 h 46 min and 1 h 10 min | top-r26 |
 | top, whole sign-off run | 14 | 1 h 50 min | top-r26 |
 
