@@ -9,7 +9,7 @@ identical hardened slices (`tmc_slice`, 9 SRAM macros each) share the azimuth;
 the top level (`tmc`) holds the input router, the merge chains, the duplicate
 filter, the clock and reset unit and the PLL as a black box.
 
-![Routed slice (slice-r6, 8c8201a, the earlier clock tree): SRAM columns along the west and east edges, the track buffer near the input edge, the claim table in the middle](doc/images/tmc_slice_routed.png)
+![The 4-lane slice at global route (slice-r11, be323d7, drawn by flow/slice/image.tcl): SRAM columns along the west and east edges, the track buffer near the input edge, the claim table in its region in the upper half](doc/images/tmc_slice_placed.png)
 
 ![Routed top (top-r26, a2533fc): the eight slices in two rows, the PLL at the bottom middle, the top's logic in the north and south strips, the west column and the channels](doc/images/tmc_routed.png)
 
