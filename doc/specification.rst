@@ -332,8 +332,7 @@ about 445 cycles after its last beat, for any stub occupancy, so B's leaves by
 about 575 and a configuration word 600 cycles after B's last beat is written.
 The bench run ``overflow`` measures such pairs: 444 and 573 cycles with stubs
 near most projections, 432 and 561 with empty stations. With 3 lanes A's
-trailer would leave about 45 cycles later and B's misses the bound (619
-cycles).
+trailer leaves about 45 cycles later, past 471, so the slice has 4 lanes.
 
 Clocks and resets
 -----------------
@@ -422,9 +421,7 @@ The slice is sized from its placement with ``LANES`` = 4, not from the plan's
 estimate. Placed, it holds 9,826 um2 of cells, 14,737 scan flops among them,
 and nine SRAMs of 8.36 x 28 um (2,107 um2). At 53% utilization that is
 22,510 um2, so the core is a 150.12 um square (a whole number of rows and
-sites) and the die 151.2 um. With 3 lanes the die was 144.72 um, and the
-fourth lane took that slice to 64% with its hold buffers, and its global
-route was still removing overflow after twelve extra iterations. The
+sites) and the die 151.2 um. The
 eight stub banks stand in two columns of four along the east and west edges
 with their pins facing inward (the west column mirrored), the track buffer sits
 near the input edge, and the lanes and the cleaner fill the middle, with the
