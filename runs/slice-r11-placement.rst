@@ -49,3 +49,10 @@ iterations, 36.45% of the resources used (M2 52.7%, M3 52.3%, M4 33.8%),
 The worst path runs from lane 2's ``remaining_even`` to lane 0's
 ``pointer_odd`` through the bank arbitration, launched 33.8 ps later than it is
 captured: the tree's skew is most of the miss.
+
+Detailed routing started at twelve threads at 20:57 and was stopped after its
+first pass, because the session's time was up: the first pass took 57 minutes
+and ended with 29,105 violations (``logs/5_route.log``, ``[INFO DRT-0199]``),
+against about 20 to 25 minutes a pass in slice-r7's route. The slice is not
+routed; it is to be built again from its global route, the tree's insertion
+and skew first.

@@ -34,7 +34,9 @@ sized at half density. The slice then legalizes cleanly (slice-r11, be323d7,
 `runs/slice-r11-placement.rst`): 53.6% placed, setup +23.0 ps at SS and hold
 +14.5 ps at FF after repair, no overflow at global route and setup -41.6 ps
 there, with the tree 219.6 to 267.1 ps (skew 47.5 ps) over the slice's budget
-in the larger core. Its detailed routing is not finished. The earlier slice, with
+in the larger core. Its detailed routing was stopped after the first pass
+(29,105 violations in 57 minutes at twelve threads), so the slice of this RTL
+is not routed, its views do not exist, and neither level is signed off. The earlier slice, with
 3 lanes, was signed off on its first clock tree (SIGNOFF PASS at cbf9ab0 and
 8c8201a) and routed clean with its rebuilt tree (slice-r7,
 `runs/slice-r7-signoff.rst`).
