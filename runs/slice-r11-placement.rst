@@ -53,6 +53,6 @@ captured: the tree's skew is most of the miss.
 Detailed routing started at twelve threads at 20:57 and was stopped after its
 first pass, because the session's time was up: the first pass took 57 minutes
 and ended with 29,105 violations (``logs/5_route.log``, ``[INFO DRT-0199]``),
-against about 20 to 25 minutes a pass in slice-r7's route. The slice is not
+where slice-r7 took seven passes in 2 h 45 min at six threads. The slice is not
 routed; it is to be built again from its global route, the tree's insertion
 and skew first.
