@@ -20,6 +20,8 @@ report_clock_arrivals clk_core $::env(REPORTS)/4_repair_clock.txt
 # adds wire and coupling that placement parasitics don't show (slice-r7 lost
 # 37 ps of setup, and its clock gate clones' scan enables ended 10 ps over the
 # slew limit), so slew, load and setup are repaired with margins here.
+# The fanout limit holds in the flow only: sign-off judges slew and load.
+set_max_fanout $::env(SLICE_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(SLICE_SLEW_MARGIN) -cap_margin $::env(SLICE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN)

@@ -63,11 +63,18 @@ SLICE_LEAF_MARGIN := 6
 SLICE_HOLD_MARGIN := 15
 SLICE_SETUP_MARGIN := 20
 SLICE_SLEW_MARGIN := 20
+# Fanout limit of repair before routing. In slice-r13 the buffer trees that
+# placement built left nets of 26 to 101 loads, whose routed slew came out up
+# to 454 ps against the 320 ps limit, though their placement estimate had met
+# it with the slew margin: a net's routed slew grows with its span and its
+# wire on M2 and M3 faster than the estimate. Capping the loads a net drives
+# caps its span.
+SLICE_MAX_FANOUT := 20
 SLICE_CTS_SETTINGS := CLOCK_ROOT=$(SLICE_CLOCK_ROOT) CLOCK_GATE=$(SLICE_CLOCK_GATE) \
   GATE_SINKS=$(SLICE_GATE_SINKS) GATE_SPAN=$(SLICE_GATE_SPAN) SRAM_CLOCK_SPAN=$(SLICE_SRAM_CLOCK_SPAN) \
   LEAF_MARGIN=$(SLICE_LEAF_MARGIN)
 SLICE_REPAIR_SETTINGS := HOLD_MARGIN=$(SLICE_HOLD_MARGIN) SETUP_MARGIN=$(SLICE_SETUP_MARGIN) \
-  SLEW_MARGIN=$(SLICE_SLEW_MARGIN)
+  SLEW_MARGIN=$(SLICE_SLEW_MARGIN) MAX_FANOUT=$(SLICE_MAX_FANOUT)
 
 # Routing on M2 to M6 (M1 holds the cell pins and rails)
 SLICE_SIGNAL_LAYERS := M2-M6
