@@ -51,7 +51,11 @@ TOP_EAST := u_east/*
 TOP_RESET_SYNC := u_clock_reset.u_sync_*
 TOP_RESET_NETS := core_rst_n*,cfg_rst_n,out_clear_n
 TOP_MERGE := u_merge_%d/*
-TOP_MERGE_DENSITY := 0.6
+# The merge stages' regions in the channels are sized at this density of
+# their synthesized cells. At 0.6 (top-r36) most of the detailed router's
+# markers after its second iteration lay in these regions, on M2 and M3;
+# at 0.5 each region is about 62 um of a channel's 151 um.
+TOP_MERGE_DENSITY := 0.5
 # Fixed link and trunk buffers: placed as TOP_TRUNK_BUFFER, then repeated so
 # that no wire of theirs is longer than TOP_LINK_SPACING um and sized by the
 # wire that each drives (um:master, floorplan_drivers.tcl). Every tied input
