@@ -7,11 +7,12 @@
 # swapping a cell one Vt down changes no wire: the routed database stays
 # routed and the route's own extracted parasitics stay valid.
 #
-# Each round times the slice on the routing ECO's extraction and moves every
+# Drivers of nets over the slew limit go one Vt down first. Then each round
+# times the slice on the routing ECO's extraction and moves every
 # combinational cell on the worst failing paths one Vt down (RVT to LVT, LVT to
-# SLVT), until setup at SS has the margin or nothing is left to swap. Registers,
-# clock gates and the clock tree are left alone, and hold at FF is checked
-# after the swaps.
+# SLVT), until setup at SS has the margin or nothing is left to swap. In these
+# rounds registers, clock gates and the clock tree are left alone. Hold at FF
+# is checked after the swaps.
 source $::env(FLOW_COMMON)/util.tcl
 source $::env(FLOW_COMMON)/reports.tcl
 set ::clock_tree_built 1
@@ -55,6 +56,74 @@ proc swappable { master } {
 
 set block [ord::get_db_block]
 set swaps {}
+
+# Slew first: the driver of each net with a pin over its slew limit, at
+# either corner, moves one Vt down, registers too, while nets still miss.
+# In slice-r14 one register (SDFHx1, RVT) drove a routed net of four loads
+# at 346 ps against 320; its LVT twin drives it at 285 ps. Clock nets are left
+# to the tree.
+proc slew_violators { file } {
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set in [open $file]
+  while { [gets $in line] >= 0 } {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  close $in
+  return [lsort -unique $pins]
+}
+for { set round 1 } { $round <= $max_rounds } { incr round } {
+  set pins [slew_violators $::env(REPORTS)/5_eco_vt_slew_round.txt]
+  puts "ECO Vt slew round $round: [llength $pins] pins over the slew limit"
+  if { [llength $pins] == 0 } {
+    break
+  }
+  set drivers [dict create]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      set pin [get_ports -quiet $name]
+    }
+    if { $pin eq "" } {
+      utl::error FLW 21 "Vt ECO: pin $name of the slew report not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if { [$db_net getSigType] eq "CLOCK" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set round_swaps 0
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if { [regexp {^(ICG|TAPCELL|FILLER|DECAP|TIE)} $master] } {
+      continue
+    }
+    # The scan flops are kept from synthesis by the don't-use list, so a twin
+    # is refused only where its cell is refused and the cell in place is not.
+    set twin [lower_vt $master]
+    if { $twin eq "" || ([dont_use $twin] && ![dont_use $master]) || [get_lib_cells -quiet */$twin] eq "" } {
+      continue
+    }
+    replace_cell $name $twin
+    lappend swaps [list $name $master $twin]
+    incr round_swaps
+  }
+  puts "ECO Vt slew round $round: $round_swaps drivers one Vt down"
+  if { $round_swaps == 0 } {
+    break
+  }
+}
+file delete $::env(REPORTS)/5_eco_vt_slew_round.txt
+
 for { set round 1 } { $round <= $max_rounds } { incr round } {
   set worst [worst_slack -corner slow -max]
   puts [format "ECO Vt round %d: SS setup WNS %.1f ps" $round $worst]
