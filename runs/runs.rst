@@ -668,3 +668,25 @@ placement parasitics. Area is standard-cell area without macros.
      - not reached
      - 7,529.9
      - ``top-r35-r36-clock-and-recovery.rst``
+   * - slice-r14
+     - b481cba
+     - tmc_slice
+     - rebuilt from synthesis with the fanout cap of 20 before routing; detailed routing clean in five passes (1 h 29 min); Vt ECO, final, views; whole sign-off run OPEN: one net over the slew limit (5 pins at SS)
+     - +10.2 (sign-off)
+     - 0
+     - +2.3 (FF, sign-off)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 11,281.0
+     - ``slice-r14-fanout-and-slew.rst``
+   * - slice-r14b
+     - 1792a3b
+     - tmc_slice
+     - slice-r14's routed database; the Vt ECO moves the net's driver one Vt down before its setup rounds; final, GDS, views; whole sign-off runs at 1792a3b (electrical passes)
+     - +10.2
+     - 0
+     - +2.3 (FF, sign-off)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 11,281.0
+     - ``slice-r14-fanout-and-slew.rst``

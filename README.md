@@ -9,7 +9,7 @@ identical hardened slices (`tmc_slice`, 9 SRAM macros each) share the azimuth;
 the top level (`tmc`) holds the input router, the merge chains, the duplicate
 filter, the clock and reset unit and the PLL as a black box.
 
-![The routed 4-lane slice (slice-r13, 84d625b, drawn by flow/slice/image.tcl from its final database): SRAM columns along the west and east edges, the track buffer near the input edge, the claim table in its region in the upper half](doc/images/tmc_slice_routed.png)
+![The routed 4-lane slice (slice-r14b, 1792a3b, drawn by flow/slice/image.tcl from its final database): SRAM columns along the west and east edges, the track buffer near the input edge, the claim table in its region in the upper half](doc/images/tmc_slice_routed.png)
 
 ![Routed top (top-r26, a2533fc): the eight slices in two rows, the PLL at the bottom middle, the top's logic in the north and south strips, the west column and the channels](doc/images/tmc_routed.png)
 
@@ -27,19 +27,18 @@ detailed routing was stopped after two of its twelve iterations for want of
 session time.
 
 The 4-lane slice (150.12 um core, 151.2 um die, within the locked outline
-goal of 22,862 um2) is routed clean (slice-r13, `runs/slice-r13-route.rst`):
-seven passes of detailed routing in 3 h 44 min at twelve threads, setup +10.0
-ps at SS after a Vt ECO and hold +2.0 ps at FF on its extraction. Its first
-whole sign-off run (d6d1b3b) ends SIGNOFF OPEN with 27 groups passing
-(routing, DRC, LVS, slack, gate-level simulation of the final netlist with
-`warm_reset` and `overflow`, equivalence, power, IR and the rest); electrical
-is open on 26 buffer-tree nets whose slew reaches 0.456 ns, since the routing
-ECO that would split them routed every net again (about four hours) and is
-off. The run before it (84d625b) had failed routing, DRC and LVS because the
-ECO stage wrote the kept routed database again after an extraction, which
-lost router patches; that stage now copies the file. Its
-clock tree is 212.1 to 255.2 ps at SS (skew 43.2 ps), just over the slice's
-250 ps and 40 ps; three attempts at the tree (slice-r12a to r12d,
+goal of 22,862 um2) signs off: its whole sign-off run at 1792a3b (slice-r14c,
+`runs/slice-r14-fanout-and-slew.rst`) ends SIGNOFF PASS, with setup +10.2 ps
+at SS and hold +2.3 ps at FF, gate-level simulation of the final netlist with
+`warm_reset` and `overflow`, routing, DRC, LVS, equivalence, power and IR.
+Its repair stage now caps fanout at 20 loads before routing
+(`SLICE_MAX_FANOUT`), which took the nets over the slew limit after routing
+from 26 (slice-r13) to one; detailed routing took five passes in 1 h 29 min
+(seven in 3 h 44 min in slice-r13, on another machine of the same kind, so
+not all of the gain is the cap's); the Vt ECO moves that one net's driver, a
+register, to its LVT twin, which changes no wire. Its clock tree is 212.5 to
+255.5 ps at SS (skew 43.1 ps), just over the slice's 250 ps and 40 ps, which
+sign-off does not judge; three attempts at the tree (slice-r12a to r12d,
 `runs/slice-r12-clock-tree-attempts.rst`) made it later, not earlier.
 
 The top (712.8 x 443.61 um) is built to its hold stages on the routed
@@ -75,13 +74,13 @@ runs and their records.
 | `LANES` | 2 to 4, nearest 27,000 cells | 4: with 3 the second of two back-to-back events misses the output bound (619 cycles), with 2 a single burst does (608) | 426f704, `runs/sizing-lanes.rst` | closed |
 | Slice size | estimated 27,000 cells | 65,014 in the synthesized netlist with `LANES` = 4 (58,399 with 3; estimate corrected) | 426f704, slice-r9 synthesis | corrected |
 | Top size, own logic | estimated 15,000 cells | 46,155 placed (with the fixed trunk and link buffers of top-r18); 50,678 after the tree, repair and 3,343 hold buffers (top-r21); 61,283 with 13,907 hold buffers (top-r19b); 33,038 placed before repair in top-r17 | 2f06079, top-r19; a9f11ae, top-r19b (`runs/top-r19-rebuild.rst`); c2fa2f9, top-r21 (`runs/top-r20-r21.rst`) | corrected |
-| Slice routing | no overflow, clean | 4-lane slice (slice-r13): 0 overflow at global route (36.45% of resources), detailed routing 0 violations after seven passes (29,105, 4,742, 3,712, 75, 7, 7, 0) in 3 h 44 min at twelve threads, no antenna violation; sign-off routing, DRC and LVS pass | 2fd6c12, slice-r13; whole sign-off run at d6d1b3b (`runs/slice-r13-route.rst`) | closed |
-| Slice clock tree | insertion at most 250 ps, skew 40 ps, port registers within 30 ps of the mean | 4-lane slice on its routed extraction (final stage): 212.1 to 255.2 ps at SS (skew 43.2 ps), 142.6 to 183.8 ps at FF (41.2 ps), port registers within 26.9 ps at SS and 30.5 ps at FF; at placement 219.6 to 267.1 ps; three attempts at the tree (leaf rehanging, larger leaves, `-balance_levels`) gave 276.9 to 283.2 ps | 84d625b, slice-r13 (`runs/slice-r13-route.rst`); be323d7, slice-r12a to r12d (`runs/slice-r12-clock-tree-attempts.rst`) | open: 5.2 ps over the insertion and 3.2 ps over the skew budget at SS; the tree builder hangs leaves by count, not by distance |
-| Slice setup and hold, SS and FF, extracted | met | sign-off: setup +10.0 ps at SS, hold +2.0 ps at FF, every corner passes; after routing setup was -75.0 ps at SS, and the Vt ECO moved 428 cells one Vt down with no wire changed | 84d625b, slice-r13 whole sign-off run (`runs/slice-r13-route.rst`) | met |
-| Slice IR drop | 0.6% (the slice's share of 2%) | 0.447% VDD, 0.362% VSS (static, workload power 89.06 mW at TT) | d6d1b3b, slice-r13 whole sign-off run | met |
-| Slice slew | 0.32 ns | 473 pins over at SS (worst 0.427 ns), 368 at TT, 501 at FF (0.456 ns), in both modes, on 26 buffer-tree nets of 26 to 101 loads; the routing ECO that splits them is off (SLICE_ECO_REPAIR = 0) because its incremental route took every net again | 84d625b, slice-r13 whole sign-off run | open |
-| Slice utilization | 53% | 53.6% placed; 58.6% routed (11,103.7 um2 of cells and 2,106.7 um2 of SRAM in a 22,536 um2 core), after the clock tree and 5,048 hold buffers | be323d7, slice-r11; 84d625b, slice-r13 sign-off figures | met at placement; 58.6% after the tree and repair |
-| SLVT share | at most 28% of cells | slice 4.7% after the Vt ECO (3,455 of 72,789 cells), top 0% | 84d625b, slice-r13 (`logs/5_eco_vt.log`); 1e62d57, top-r33 | closed |
+| Slice routing | no overflow, clean | 4-lane slice (slice-r14): 0 overflow at global route (38.27% of resources), detailed routing 0 violations after five passes (30,005, 5,213, 3,796, 138, 0) in 1 h 29 min at twelve threads; sign-off routing, DRC and LVS pass; slice-r13 before the fanout cap took seven passes and 3 h 44 min | b481cba, slice-r14; whole sign-off run at 1792a3b, slice-r14c (`runs/slice-r14-fanout-and-slew.rst`) | closed |
+| Slice clock tree | insertion at most 250 ps, skew 40 ps, port registers within 30 ps of the mean | 4-lane slice on its routed extraction (final stage): 212.5 to 255.5 ps at SS (skew 43.1 ps), 142.8 to 184.7 ps at FF (41.9 ps), port registers within 26.8 ps at SS and 31.0 ps at FF; three attempts at the tree (leaf rehanging, larger leaves, `-balance_levels`) gave 276.9 to 283.2 ps | 1792a3b, slice-r14b (`runs/slice-r14-fanout-and-slew.rst`); be323d7, slice-r12a to r12d (`runs/slice-r12-clock-tree-attempts.rst`) | open: 5.5 ps over the insertion and 3.1 ps over the skew budget at SS, 1.0 ps over the port budget at FF; the tree builder hangs leaves by count, not by distance |
+| Slice setup and hold, SS and FF, extracted | met | sign-off: setup +10.2 ps at SS, hold +2.3 ps at FF, every corner and mode passes; after routing setup was -55.3 ps at SS, and the Vt ECO moved 829 cells one Vt down with no wire changed | 1792a3b, slice-r14c whole sign-off run (`runs/slice-r14-fanout-and-slew.rst`) | met |
+| Slice IR drop | 0.6% (the slice's share of 2%) | 0.447% (3.13 mV, static, workload power 89.20 mW at TT) | 1792a3b, slice-r14c whole sign-off run | met |
+| Slice slew | 0.32 ns | every pin within the limit at SS, TT and FF in both modes; before the Vt ECO's slew step one net (a register driving four loads) was at 0.346 ns on 5 pins at SS (slice-r14), and before the fanout cap 26 nets at up to 0.456 ns (slice-r13) | 1792a3b, slice-r14b and r14c whole sign-off runs; b481cba, slice-r14 | closed |
+| Slice utilization | 53% | 53.6% placed (slice-r11); 59.8% routed (11,281.0 um2 of cells and 2,106.7 um2 of SRAM in a 22,536 um2 core), after the clock tree, 2,654 fanout buffers and 5,048 hold buffers | be323d7, slice-r11; 1792a3b, slice-r14c sign-off figures | met at placement; 59.8% after the tree and repair |
+| SLVT share | at most 28% of cells | slice 5.1% after the Vt ECO (3,836 of 75,208 cells), top 0% | 1792a3b, slice-r14b (`logs/6_final.log`); 1e62d57, top-r33 | closed |
 | Top setup at SS, placed | WNS no worse than -50 ps | top-r36 on slice-r13's own views: +6.6 ps at SS after the hold stages (the slow session's setup recovery took it from -71.3 ps after the fast session's 2,810 hold buffers), hold +26.0 ps at SS and +8.0 ps at FF; top-r34 before the recovery and the clock estimate: -76.6 ps (TNS -1,453.4 ps) on a merge link, launched 103 ps after its capture clock; on placeholder views -40.2 ps (top-r33), before it -176.7 ps (top-r29, the single reset-stage register into the ingress configuration), -98.7 ps (top-r30), -176.5 ps (top-r31), -61.3 ps (top-r32) | 8a5aa97, top-r36 (`runs/top-r35-r36-clock-and-recovery.rst`); ac1293c, top-r34; 1e62d57, top-r33 (`runs/top-r30-r33-reset-copies.rst`); 44bc0c0, top-r29 | met at placement |
 | Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top-r36 on the routed slice's own views (placement parasitics with the trunk's double-width wires, an estimate until routed): 464.1 to 540.2 ps at SS over both levels (skew 76.1 ps), the top's registers 464.1 to 514.2 ps, the slices' 472.8 to 540.2 ps (pins at 275.1 to 287.7 ps, no delay buffer ahead of them); top-r34 (single-width estimate): 545.2 to 612.0 ps, the slices' latest register 17 ps over 595 ps; top-r29 on the placeholder slice view with the wider die (an estimate, placement parasitics): 554.7 to 605.4 ps at SS (skew 50.7 ps), 348.7 to 408.0 ps at FF (59.3 ps), over 595 ps at the slices; flat across both levels, extracted (top-r26): 402.0 to 699.2 ps at SS, skew 297.2 ps; 259.2 to 469.6 ps at FF, skew 210.4 ps; in shift from `test_clk` 456.5 to 753.7 ps at SS; sign-off port skew 150.7 ps at SS against 49.9 ps; after the tree with placement parasitics the top's registers arrive at 466.0 to 824.4 ps at SS (top-r24), most between 450 and 700 ps by unit (`runs/top-r24-route.rst`), so the tree itself is too slow, not only its tail | 8a5aa97, top-r36 (`runs/top-r35-r36-clock-and-recovery.rst`); ac1293c, top-r34 (`runs/top-r30-r33-reset-copies.rst`); 44bc0c0, top-r29; a2533fc, top-r26, `make flat-timing` and sign-off run (`runs/top-r26-final.rst`); 567a65b, top-r24. With the top's own trunk (top-r28, placement parasitics, the placeholder slice view with the slice's 250 ps budget, an estimate): both levels 531.3 to 586.2 ps at SS (skew 54.9 ps) and 329.5 to 394.9 ps at FF (65.4 ps), port registers within 27.1 ps of the mean; in shift 599.8 to 654.6 ps from `test_clk` at SS (top-r27d) | 32e623f, top-r28 (`runs/top-r28-grid-and-tree.rst`); 230450a, top-r27d | open: shift insertion delay; routed figures not measured |
 | Top setup and hold after the tree | met | sign-off on the routed top-r26 (extracted, one corner at a time): setup -125.8 ps at SS (565 endpoints, the worst from `scan_in[32]` into the ingress's latest-clocked corner), hold -32.5 ps at SS, -25.6 ps at TT, -30.7 ps at FF (the merge stages' slice FIFOs), output hold -2.0 ps at FF; before routing, one corner a session, placement parasitics: top-r24 (the wider slice-crossing test, 15 nets split) setup -141.9 ps at SS (TNS -19,494.7), hold +10.5 ps at SS and +9.6 ps at FF with 3,650 hold buffers, the worst path launched 240 ps after its capture clock; at global route (both corners in one session) top-r26 setup -151.1 ps at SS; top-r23 (the slice-crossing buffers put the detour over the slices into the timing) setup -121.2 ps at SS (TNS -14,367.0), hold +14.0 ps at SS and +8.3 ps at FF; top-r21 (clock gates on their leaves, 3,343 hold buffers) setup -64.6 ps at SS, hold +10.9 ps at SS and +9.7 ps at FF; top-r19 (repair in one two-corner session, 13,443 hold buffers) setup -83.5 ps at SS, hold -69.8 ps at SS and -79.9 ps at FF; top-r19b (hold repair one corner a session, 13,907 hold buffers) setup -156.9 ps at SS, hold met at SS and -43.2 ps at FF | a2533fc, top-r26 sign-off run; 567a65b, top-r24; 8228c27, top-r26; 6ca783e, top-r23; c2fa2f9, top-r21; 2f06079, top-r19; a9f11ae, top-r19b. top-r28 after the hold stages (placeholder slice views): setup -159.4 ps at SS (TNS -82,078.6, the cold reset into the ingress configuration and the merge links), hold +10.0 ps at SS and +8.8 ps at FF; `scan_in[32]` now meets setup by 92.9 ps | 32e623f, top-r28 | open: SS setup |
@@ -92,7 +91,7 @@ runs and their records.
 | Scan shift through every chain | every chain shifts | routed top-r26 with the routed slices: 36 chains (32 through the slices), 3,684 shift cycles, 0 misses; routed slice: 4 chains, 0 misses | a2533fc, top-r26, `make scan-shift-sim` (`runs/top-r26-final.rst`) | closed |
 | Four-state reset simulation | no control output unknown | slice RTL and top netlist pass, the top on the synthesized netlist of top-r19 (`RESET PASS`) | 2f06079, `make reset-sim` | closed |
 | DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass (cbf9ab0); top-r26 whole run: DRC on the run's 608 of 3,036 windows finds M9.W.5 86 (the 10 um M9 bump pins, now 1.6 um wide in top-r27's grid, not yet run by DRC), M6.AUX.3 14 (the router's M6 markers) and M4.W.3 4,566, every one on a register file nested in a slice (a tool row: the top's run does not take those layout-less cells as their LEF pins, as the slice's run does; `make check-nested-blackbox` places every marker); LVS with the PLL as a black box on its LEF pins finds 0 of 52,510 nets open and every port labelled, but 2 supply shorts (the router's markers); its wells item counts the slices' 8 x 326 n-wells as untapped (a tool row: the slice's own run passes the same layout), and `make check-wells`, reading the GDS flat, finds all 5,629 of the top's n-wells tapped | cbf9ab0, slice sign-off run; be34df6, top-r26 whole run (`runs/top-r26-signoff-full.rst`) | open for the top |
-| Full sign-off run of each level | SIGNOFF PASS | 4-lane slice (slice-r13, whole run at d6d1b3b, 24 minutes at ten jobs): SIGNOFF OPEN, 27 groups passed (routing, DRC, LVS, slack, gatesim, equiv, rtl, power, IR, bench, mutants and the rest); open: electrical (slew on 26 nets, `signoff/pending`); the run at 84d625b had failed routing, DRC and LVS on router patches that the ECO stage lost; top-r26, whole run on the earlier RTL (be34df6): SIGNOFF OPEN, 21 groups passed; open: macros, routing, ir, drc, lvs, slack, clocks, electrical | d6d1b3b, slice-r13 (`runs/slice-r13-route.rst`); be34df6, top-r26 whole run (`runs/top-r26-signoff-full.rst`) | open: slice electrical; top not routed on the current RTL |
+| Full sign-off run of each level | SIGNOFF PASS | 4-lane slice (slice-r14c, whole run at 1792a3b, 27 minutes at eight jobs beside the top's layout): SIGNOFF PASS, 28 groups (`runs/slice-r14c-signoff.txt`); the run before the Vt ECO's slew step (slice-r14, b481cba) was OPEN on electrical alone (one net at 0.346 ns); top-r26, whole run on the earlier RTL (be34df6): SIGNOFF OPEN, 21 groups passed; open: macros, routing, ir, drc, lvs, slack, clocks, electrical | 1792a3b, slice-r14c (`runs/slice-r14-fanout-and-slew.rst`); be34df6, top-r26 whole run (`runs/top-r26-signoff-full.rst`) | slice signed off; top not routed on the current RTL |
 
 Every open item of the sign-off runs stands in `signoff/pending` with its
 figure. The RTL was frozen at commit 872bcf8. A later RTL change needs a
@@ -112,9 +111,11 @@ and mutants groups pass on it as before.
 
 The slice's routing ECO (repair of hold, slew and load on the routed
 database, then a route of the touched nets) stays in `flow/slice/eco.tcl`
-behind `SLICE_ECO_REPAIR`, which is 0 since 84d625b: its incremental route
-took every net's guide in slice-r13, and with it off the routed database is
-kept and the 26 nets' slew stays open.
+behind `SLICE_ECO_REPAIR`, which is 0 since 84d625b, outside the build and
+CI: its incremental detailed route took every net's guide (754,705 guides
+and 1,217,848 violations at half of its first pass for 41 nets, when tried
+on slice-r14's routed database with a 10% slew margin and no setup repair), so the routed database is kept, and the Vt ECO,
+which moves no wire, takes the last slew and setup misses.
 
 Other points that stay open: the locked `cells` figures (54,000 for the
 slice, 30,000 for the top) are twice the requirements' estimates, so the size
@@ -139,7 +140,7 @@ show it. A row without such a run is open.
 
 | Criterion | Run, commit | Figure | Status |
 | --- | --- | --- | --- |
-| The slice signs off | slice-r13 whole sign-off run, d6d1b3b (`runs/slice-r13-route.rst`) | SIGNOFF OPEN on the 4-lane slice: 27 groups pass, electrical open on 26 nets' slew (worst 0.456 ns at FF); the 3-lane slice of the earlier RTL passed (8c8201a) | open |
+| The slice signs off | slice-r14c whole sign-off run, 1792a3b (`runs/slice-r14-fanout-and-slew.rst`, `runs/slice-r14c-signoff.txt`) | SIGNOFF PASS on the 4-lane slice, 28 groups, gate-level simulation of the final netlist with `warm_reset` and `overflow` among them | met |
 | The top signs off | top-r26 whole sign-off run, be34df6 (`runs/top-r26-signoff-full.rst`) | SIGNOFF OPEN, 21 groups pass; macros, routing, ir, drc, lvs, slack, clocks and electrical open | open |
 | Flat timing meets every target in both modes | `make flat-timing` on top-r26, a2533fc (`runs/top-r26-final.rst`) | func setup -123.5 ps at SS; hold -34.0 ps at SS and -30.7 ps at FF in both modes; insertion delay up to 699.2 ps and skew 297.2 ps at SS | open |
 | LVS passes with the PLL abstract | slice-r6 whole run, 8c8201a; top-r26 whole run, be34df6, with `tmc_pll` a black box on its LEF pins | slice passes; top 0 of 52,510 nets open, but 2 supply shorts at the router's markers | open for the top |
@@ -202,11 +203,11 @@ Stage times of the latest runs on this machine (15 cores):
 
 | Level and stages | Threads | Time | Run |
 | --- | --- | --- | --- |
-| slice, synthesis to detailed placement | 6 | 11 min (synthesis about 3 min, floorplan to detailed placement 18 min in slice-r11) | slice-r7, slice-r11 |
-| slice, clock tree, repair and global route | 6 | 10 min; 25 min for the 4-lane slice (global route's pin access 12 min) | slice-r7, slice-r11 |
-| slice, detailed routing | 12 | 3 h 44 min for the 4-lane slice (seven passes); 2 h 45 min at six threads for the 3-lane slice | slice-r13, slice-r7 |
-| slice, ECO (routed database kept), Vt ECO, final stage, GDS and views | 12 and 6 | about 15 min; 2 h 1 min with the full route of the ECO (3-lane slice) | slice-r13, slice-r7 |
-| slice, whole sign-off run | 10 jobs | 24 to 28 min | slice-r13 |
+| slice, synthesis to detailed placement | 6 | 11 min (slice-r14: synthesis 1.5 min, floorplan to detailed placement 10 min) | slice-r14 |
+| slice, clock tree, repair and global route | 6 | 10 min (slice-r14: tree 2, repair 2.5, global route with pin access 5) | slice-r14 |
+| slice, detailed routing | 12 | 1 h 29 min for the 4-lane slice with the fanout cap (five passes, slice-r14); 3 h 44 min before it (seven passes, slice-r13, on an earlier machine) | slice-r14, slice-r13 |
+| slice, ECO (routed database kept), Vt ECO, final stage, GDS and views | 12 and 6 | about 10 min | slice-r14b |
+| slice, whole sign-off run | 8 to 10 jobs | 19 min at ten jobs alone, 22 to 27 min at eight beside the top's layout | slice-r14, slice-r14b, slice-r14c |
 | top, floorplan to the hold stages | 8 | 35 min; 56 min to 80 min at low priority beside the slice's runs; top-r36 from the tree stage 40 min (tree 12, repair 11, fast hold 8, slow hold with setup recovery 9) | top-r28, top-r29, top-r34, top-r36 |
 | top, global route with pin access | 8 | 16 min (pin access 7, FastRoute 5.5 with ten extra iterations) | top-r36 |
 | top, detailed routing and the routing ECO | 12 | 1 h 46 min and 1 h 10 min on the earlier RTL; top-r36's first iteration took 65 min (33,873 markers) and its second about 85 min (9,634), and it was stopped in its third | top-r26, top-r36 |
