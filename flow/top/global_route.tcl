@@ -90,7 +90,7 @@ check_slice_crossings
 # signoff/pending list it as a miss, and detailed routing starts from it.
 set congestion $::env(REPORTS)/5_congestion.rpt
 set overflow_report $::env(REPORTS)/5_global_route_overflow.rpt
-file delete -force $congestion $overflow_report
+file delete -force $congestion $overflow_report $::env(REPORTS)/5_global_route_repair_congestion.rpt
 global_route -allow_congestion -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
   -congestion_report_file $congestion -verbose
 if { [file exists $congestion] && [file size $congestion] > 0 } {
@@ -98,6 +98,61 @@ if { [file exists $congestion] && [file size $congestion] > 0 } {
   utl::warn FLW 30 "global route left overflow after $::env(TOP_ROUTE_ITERATIONS) extra iterations\
     (see $overflow_report); a listed miss, and detailed routing starts from it"
 }
+
+# Repair on the global route's parasitics, at SS alone (the stage loads one
+# corner: with both in one session hold read -195.5 ps at SS where the SS
+# session read +24.6 ps, top-r37). The placement estimate runs a net straight
+# over a slice, where the route goes round it: on top-r37's global route the
+# scan_in nets of the middle slices, from the south edge to each slice's
+# inner edge, had 267 ps of wire and 802 ps of slew, and 320 endpoints missed
+# setup at SS (-63.8 ps), where placement had met it. Slew, load and setup
+# are repaired as in the flow's other stages; the resizer reroutes the nets
+# it changes, and only the moved cells' nets are routed again after
+# legalization. Unchanged cells are locked through it.
+report_corner_timing $::env(REPORTS)/5_global_route_before_timing.txt
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN) -skip_buffer_removal
+# Repair buffers may again join both sides of a slice; they are split or
+# moved as before the route, and the crossing check below still fails the
+# stage on any left.
+global_route -start_incremental
+set crossing_changes [split_slice_crossings signal $::env(TOP_CROSSING_BUFFER) slice_crossing_repair]
+incr crossing_changes [move_crossing_drivers]
+# Fixed buffers that repair resized are released to legalization, as in the
+# hold stages (DPL-0033 on two link buffers otherwise).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set same [expr { [dict exists $before $name]
+    && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] }]
+  if { $same && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif { !$same && [$inst getPlacementStatus] in {FIRM FIXED} && ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_global_route_repair_congestion.rpt
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set repair_congestion $::env(REPORTS)/5_global_route_repair_congestion.rpt
+if { [file exists $repair_congestion] && [file size $repair_congestion] > 0 } {
+  utl::warn FLW 31 "the global route after repair has overflow (see $repair_congestion); a listed miss"
+}
+check_placement -verbose
+puts "global route repair: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added,\
+  $crossing_changes slice crossings split or moved"
+check_slice_crossings
+connect_supplies
+check_supplies
 
 check_antennas -report_file $::env(REPORTS)/5_global_route_antennas.txt
 

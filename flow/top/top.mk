@@ -151,8 +151,11 @@ TOP_FILL_CELLS := $(foreach vt,L R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(
 # 15 minutes (top-r23), and later ones take four minutes each and leave
 # overflow in routing cells without capacity at the slice edges.
 TOP_ROUTE_ITERATIONS := 10
+# Setup margin of the repair on the global route's parasitics
+TOP_ROUTE_SETUP_MARGIN := 10
 TOP_ROUTE_SETTINGS := SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
-  LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
+  LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+  ROUTE_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN)
 
 # Detailed routing: its first two iterations took two hours at eight threads on
 # top-r23 (53 and 67 minutes); twelve threads need about 30 GB of the 47 GB, and
@@ -336,11 +339,12 @@ $(TOP_BUILD)/4_hold.odb: $(TOP_STAMPS)/hold.hash
 
 # Global route
 $(TOP_STAMPS)/global_route.hash: $(TOP_BUILD)/4_hold.odb FORCE
-	@$(HASH) $@ "$(TOP_ROUTE_SETTINGS) CROSSING_BUFFER=$(TOP_CROSSING_BUFFER) $(TOP_PNR_SETTINGS)" $(TOP_BUILD)/4_hold.odb $(TOP_SDC) \
+	@$(HASH) $@ "$(TOP_ROUTE_SETTINGS) CROSSING_BUFFER=$(TOP_CROSSING_BUFFER) SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
+	  CAP_MARGIN=$(TOP_CAP_MARGIN) $(TOP_PNR_SETTINGS)" $(TOP_BUILD)/4_hold.odb $(TOP_SDC) \
 	  $(TOP_PNR_VIEWS) $(TOP_FLOW)/global_route.tcl $(TOP_STAGE_TCL)
 
 $(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/global_route.hash
-	$(call top_stage,$(TOP_BUILD)/4_hold.odb,$(TOP_FLOW)/global_route.tcl,slow fast)
+	$(call top_stage,$(TOP_BUILD)/4_hold.odb,$(TOP_FLOW)/global_route.tcl,slow)
 
 # Detailed route
 $(TOP_STAMPS)/route.hash: $(TOP_BUILD)/5_global_route.odb FORCE
