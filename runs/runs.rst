@@ -690,3 +690,14 @@ placement parasitics. Area is standard-cell area without macros.
      - 0 (router), DRC and LVS pass
      - 11,281.0
      - ``slice-r14-fanout-and-slew.rst``
+   * - top-r37
+     - 1792a3b, 3e06ecc
+     - tmc
+     - from synthesis on the signed-off slice's views, merge regions at density 0.5; hold stages; global route, then again with the stage's repair on its own parasitics at SS; detailed routing started
+     - +5.7 (hold stages); -55.2 (global route after its repair)
+     - 0; -5,800.0
+     - +25.0 (SS), +8.6 (FF); +24.6 (SS), +2.8 (FF) at global route
+     - 0
+     - not reached
+     - 7,571.5
+     - ``top-r37-route.rst``
