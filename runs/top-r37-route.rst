@@ -106,7 +106,45 @@ in the flow sees the slew at a slice pin. A slew limit on the slice's inputs
 (in its view or in the top's constraints) would let repair buffer it; that
 changes the top's inputs and starts it again from synthesis.
 
-Detailed routing (3e06ecc)
---------------------------
+A detailed route of this global route was started and stopped in its first
+minutes, when a session with the requirements' slew limit (320 ps) set on
+the whole design found 33 slice inputs over it on these parasitics
+(``u_slice_5/scan_in[2]`` 807 ps, then other ``scan_in`` pins, ``rst_n``,
+``cfg_rst_n`` and ``res_ready``, down to 345 ps), where the flow's own check
+had found one pin.
 
-``make top-gds`` from 01:44, twelve threads.
+Global route with the slew limit on every pin
+---------------------------------------------
+
+The stage and the route repair stage now set ``set_max_transition`` 320 ps
+on the design (``TOP_MAX_TRANSITION``). The first run's repair found 82 slew
+violations and inserted 96 buffers in 82 nets, and its setup repair took
+437 endpoints from -49.3 ps to +3.6 ps with 27 buffers, 103 resized and one
+clone; its incremental route then ran single-threaded for 27 minutes and
+stopped with GRT-0232 (routing congestion too high). With
+``-allow_congestion`` on the incremental route the second run ended in 10
+minutes with GRT-0115 (finished with congestion), which writes no congestion
+report; the stage's overflow check had read only that report, so it did not
+see it. The stage now reads the incremental route's own output for the
+warning as well. That run, at SS on the global route's parasitics::
+
+    global route repair: 124 cells added, 0 slice crossings split or moved
+    slow     setup WNS    -43.9 ps  TNS    -3818.0 ps   hold WNS     24.6 ps
+
+With that check (this commit) the same run wrote
+``reports/5_global_route_repair_overflow.rpt`` and warned FLW-0031; the
+congestion's amount is not printed by the incremental route. On its
+database, one corner a session with the global route's parasitics::
+
+    slow     setup WNS    -43.9 ps  TNS    -3818.0 ps   hold WNS     24.6 ps
+    fast     setup WNS    186.6 ps  TNS        0.0 ps   hold WNS      2.8 ps
+
+and six pins over 320 ps at SS: five slice inputs (``u_slice_6/scan_in[1]``
+483 ps, ``u_slice_1/scan_in[3]`` 443 ps, ``u_slice_2/scan_in[1]`` 411 ps,
+``u_slice_3/scan_in[1]`` 393 ps, ``u_slice_1/scan_in[2]`` 377 ps) and
+``wire19280/A`` 339 ps. The worst setup endpoints are ``u_merge_2``'s output
+FIFO (``entry_data[72..77]`` and ``[15]``, -43.9 to -37.4 ps), which the
+repair had met before legalization and the incremental route.
+
+Detailed routing of this global route started at 02:52 (``make top-gds``,
+twelve threads).

@@ -4,6 +4,7 @@ source $::env(FLOW_COMMON)/reports.tcl
 source [file dirname [info script]]/slice_crossings.tcl
 set ::clock_tree_built 1
 open_stage
+set_max_transition $::env(TOP_MAX_TRANSITION) [current_design]
 
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 # Layers and their adjustments, as M2-M3:0.25,M4-M7:0.10 (top.mk)
@@ -90,7 +91,8 @@ check_slice_crossings
 # signoff/pending list it as a miss, and detailed routing starts from it.
 set congestion $::env(REPORTS)/5_congestion.rpt
 set overflow_report $::env(REPORTS)/5_global_route_overflow.rpt
-file delete -force $congestion $overflow_report $::env(REPORTS)/5_global_route_repair_congestion.rpt
+file delete -force $congestion $overflow_report $::env(REPORTS)/5_global_route_repair_congestion.rpt \
+  $::env(REPORTS)/5_global_route_repair_overflow.rpt
 global_route -allow_congestion -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
   -congestion_report_file $congestion -verbose
 if { [file exists $congestion] && [file size $congestion] > 0 } {
@@ -139,13 +141,24 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_global_route_repair_congestion.rpt
+# The incremental route ends with congestion left only as a warning
+# (GRT-0115), and writes no congestion report: its output is read for it.
+# Without -allow_congestion it stopped with GRT-0232 (top-r37, with the slew
+# limit on the slices' inputs).
+set repair_congestion $::env(REPORTS)/5_global_route_repair_congestion.rpt
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -congestion_report_file $repair_congestion
+set incremental_log [utl::teeStringEnd]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set repair_congestion $::env(REPORTS)/5_global_route_repair_congestion.rpt
-if { [file exists $repair_congestion] && [file size $repair_congestion] > 0 } {
-  utl::warn FLW 31 "the global route after repair has overflow (see $repair_congestion); a listed miss"
+if { [string match "*GRT-0115*" $incremental_log]
+  || ([file exists $repair_congestion] && [file size $repair_congestion] > 0) } {
+  set out [open $::env(REPORTS)/5_global_route_repair_overflow.rpt w]
+  puts $out $incremental_log
+  close $out
+  utl::warn FLW 31 "the global route after repair ends with congestion\
+    (5_global_route_repair_overflow.rpt); a listed miss, and detailed routing starts from it"
 }
 check_placement -verbose
 puts "global route repair: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added,\

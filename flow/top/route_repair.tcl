@@ -9,6 +9,8 @@ source $::env(FLOW_COMMON)/util.tcl
 source $::env(FLOW_COMMON)/reports.tcl
 set ::clock_tree_built 1
 open_stage
+# The requirements' slew limit on every pin, the slices' inputs too (top.mk)
+set_max_transition $::env(TOP_MAX_TRANSITION) [current_design]
 foreach {corner tag} {slow SS fast FF} {
   read_spef -corner $corner $::env(SPEF_PREFIX)_$tag.spef
 }

@@ -153,9 +153,15 @@ TOP_FILL_CELLS := $(foreach vt,L R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(
 TOP_ROUTE_ITERATIONS := 10
 # Setup margin of the repair on the global route's parasitics
 TOP_ROUTE_SETUP_MARGIN := 10
+# Slew limit of the requirements (0.32 ns) on every pin, the slices' inputs
+# too, from the global route on. The cells' libraries carry it as their
+# default, but the slice's Liberty view sets none on its inputs, so repair
+# did not see 33 slice inputs at 344 to 807 ps on top-r37's global route
+# (scan_in, rst_n, cfg_rst_n and res_ready nets).
+TOP_MAX_TRANSITION := 320
 TOP_ROUTE_SETTINGS := SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
-  ROUTE_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN)
+  ROUTE_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) MAX_TRANSITION=$(TOP_MAX_TRANSITION)
 
 # Detailed routing: its first two iterations took two hours at eight threads on
 # top-r23 (53 and 67 minutes); twelve threads need about 30 GB of the 47 GB, and
