@@ -691,13 +691,13 @@ placement parasitics. Area is standard-cell area without macros.
      - 11,281.0
      - ``slice-r14-fanout-and-slew.rst``
    * - top-r37
-     - 1792a3b, 3e06ecc
+     - 1792a3b, 3e06ecc, c859910
      - tmc
-     - from synthesis on the signed-off slice's views, merge regions at density 0.5; hold stages; global route, then again with the stage's repair on its own parasitics at SS; detailed routing started
-     - +5.7 (hold stages); -55.2 (global route after its repair)
-     - 0; -5,800.0
+     - from synthesis on the signed-off slice's views, merge regions at density 0.5; hold stages; global route, then again with the stage's repair on its own parasitics at SS, then with the slew limit on every pin; detailed routing started
+     - +5.7 (hold stages); -43.9 (global route after its repair)
+     - 0; -3,818.0
      - +25.0 (SS), +8.6 (FF); +24.6 (SS), +2.8 (FF) at global route
-     - 0
+     - 0 before the repair; congestion left after its incremental route
      - not reached
      - 7,571.5
      - ``top-r37-route.rst``
