@@ -41,7 +41,7 @@ sign-off does not judge; three attempts at the tree (slice-r12a to r12d,
 `runs/slice-r12-clock-tree-attempts.rst`) made it later, not earlier.
 
 The top (712.8 x 443.61 um) of this RTL is built to its global route on the
-signed-off slice's views (top-r37, 3e06ecc, `runs/top-r37-route.rst`):
+signed-off slice's views (top-r37, c859910, `runs/top-r37-route.rst`):
 after the hold stages setup +5.7 ps at SS and hold +25.0 ps at SS and +8.6
 ps at FF on placement parasitics, clock 464.0 to 540.6 ps at SS over both
 levels (skew 76.6 ps); the merge stages' regions are sized at density 0.5,
@@ -58,9 +58,10 @@ database of this RTL exists yet. It has the power grid of top-r27
 (`runs/top-r27-power-grid.rst`), its own clock trunk
 (`runs/top-r27-clock-tree.rst`, `runs/top-r28-grid-and-tree.rst`), sized link
 buffers with one tie cell per input, and routes on the slice abstract with M6
-as drawn. The top was last routed and signed off in top-r26 (be34df6,
-SIGNOFF OPEN, on the earlier RTL), and the figures of the routed top below
-are from that run. The table gives what is measured, with the commit and run
+as drawn. The last finished layout of each level: the slice's is slice-r14b
+(1792a3b, signed off in slice-r14c); the top's is top-r26 (routed at
+a2533fc, whole sign-off run at be34df6, SIGNOFF OPEN, on the earlier RTL),
+and the figures of the routed top below are from that run. The table gives what is measured, with the commit and run
 of each figure; `runs/runs.rst` lists the runs and their records.
 
 | Target | Required | Measured | Commit, run | Status |
