@@ -148,3 +148,12 @@ repair had met before legalization and the incremental route.
 
 Detailed routing of this global route started at 02:52 (``make top-gds``,
 twelve threads).
+
+The worst of those paths (``u_merge_1/u_out_fifo.read_ptr`` over the
+channel's link buffers into ``u_merge_2``'s output FIFO) is launched at 560.7
+ps and captured at 477.8 ps on the global route's parasitics, 82.9 ps of
+skew against it, where the hold stages' clock report (placement parasitics,
+the trunk at its double width) had ``u_merge_1``'s registers at 492.7 to
+506.2 ps. The global route's parasitics take the trunk at single width, so
+part of that skew, and of the setup that the stage repairs, may not be in
+the routed trunk; the extraction after detailed routing is the test.
