@@ -154,3 +154,14 @@ ps, port skew 31.0 ps; 75,208 placed cells, 11,281.0 um2, utilization 59.8%;
 wire 559,315 um; power 89.20 mW at TT on the workload; IR drop 0.447% (3.13
 mV); gate-level simulation 24 of 24 items on the final netlist with
 ``warm_reset`` and ``overflow``; mutants 96.7% and 100% of control mutants.
+
+Own checks on this RTL
+----------------------
+
+``python3 scripts/scan_shift_sim.py slice build/tmc_slice/6_final.v --out
+build/checks/scan`` on slice-r14b's final netlist (5 min 24 s): ``PASS
+shift`` on all four chains (3,684, 3,684, 3,684 and 3,685 flops, the last
+inverting), ``4 chains, 3941 shift cycles, 0 misses``. ``make reset-sim`` at
+32b92a8 (the slice's RTL, and the top's synthesized netlist of top-r37 with
+the slice's synthesized netlist): ``RESET PASS`` at both levels, every
+control output known within 200 cycles.

@@ -89,8 +89,8 @@ of each figure; `runs/runs.rst` lists the runs and their records.
 | Top routing | no overflow, clean | this RTL: top-r37 global route 0 overflow before its repair; after the repair with the slew limit the incremental route ends with congestion (GRT-0115, amount not reported; c859910); detailed routing started, not finished; top-r36 (f1fdcae): global route 0 overflow with no capacity inside the slices (436 on M7 without), detailed routing stopped after two of its twelve iterations at 9,634 markers, not routed; earlier RTL, top-r26: global route 9 overflow (M4 5, M6 4) in two routing cells of capacity 0 at the slices' right edges (listed miss); detailed routing (twelve iterations, 1 h 46 min at twelve threads) left 18 markers, and the routing ECO on their ten nets (ten iterations, 1 h 10 min) left 16, all M6 at the slices' right edges, 7 of them shorts with the slices' supply straps; sign-off routing finds the same 16 and 7 shorts on V6; final database and GDS written (`runs/top-r26-final.rst`, `runs/top-r24-route.rst`); earlier: top-r25 261, top-r24 and top-r23 routed with misplaced obstructions, 4,519 first pass (top-r21), 13,678 (top-r19), top-r17's dirty route (92,045 markers) | c859910, top-r37; a2533fc, top-r26 (routed from 8228c27's global route). The markers, the LVS shorts and the `macros` item came from routing on a view whose M6 differed from the slice abstract; the abstract now has M6 as drawn and the routing view is gone (f9146b3), not routed since | a2533fc, top-r26; f9146b3 | open: the top of this RTL is not routed (top-r36 stopped in detailed routing); top-r26's 9 overflow and 16 markers are of the earlier RTL |
 | Flat timing across both levels, both modes | met | top-r26 with the signed-off slice, extracted: func SS setup -123.5 ps (TNS -26,938.2), hold -34.0 ps at SS and -30.7 ps at FF (the merge stages' slice FIFOs), in both modes; setup met at FF and in shift; every register clocked and every driven net annotated, and the shift mode now finds a `clk_test` arrival at every register (top-r17: 74,752 without) | a2533fc, top-r26, `make flat-timing` (`runs/top-r26-final.rst`) | open: SS setup, hold |
 | Static IR drop per rail, both levels added | at most 2% | `make check-targets` on the slice's whole run and the top's whole run: VDD 0.361% + 2.97% = 3.33% (20.8 mV at `u_slice_5`, each slice drawing the 84.78 mW of its own run; the earlier top runs had no slice run to read and gave 0.81%), VSS 0.325% + 8.91% = 9.23% (62.3 mV at the PLL, whose VSS carries the VDDA return), VDDA 0% + 0.587% | be34df6, slice whole run and top-r26 whole run (`runs/top-r26-signoff-full.rst`). The new grid (top-r27, OpenROAD's analysis of the grid stage fed at the bumps, slices loaded as sign-off loads them, an estimate): VDD 7.9 mV (1.13%), VSS 6.8 mV (0.97%) over the slices, VSS 6.0 mV at the PLL, VDDA 2.7 mV (0.38%); with the slice's 0.36% that sums to 1.49% on VDD | be34df6; 556359f, top-r27 (`runs/top-r27-power-grid.rst`) | open until a sign-off run judges the new grid |
-| Scan shift through every chain | every chain shifts | routed top-r26 with the routed slices: 36 chains (32 through the slices), 3,684 shift cycles, 0 misses; routed slice: 4 chains, 0 misses | a2533fc, top-r26, `make scan-shift-sim` (`runs/top-r26-final.rst`) | closed |
-| Four-state reset simulation | no control output unknown | slice RTL and top netlist pass, the top on the synthesized netlist of top-r19 (`RESET PASS`) | 2f06079, `make reset-sim` | closed |
+| Scan shift through every chain | every chain shifts | routed slice of this RTL (slice-r14b, final netlist): 4 chains, 3,941 shift cycles, 0 misses; routed top-r26 with the routed slices (earlier RTL): 36 chains (32 through the slices), 3,684 shift cycles, 0 misses; the top of this RTL is not routed | 32b92a8, `scripts/scan_shift_sim.py slice` on slice-r14b's final netlist; a2533fc, top-r26, `make scan-shift-sim` (`runs/top-r26-final.rst`) | closed for the slice; open for the top of this RTL |
+| Four-state reset simulation | no control output unknown | slice RTL and top netlist pass (`RESET PASS` twice, 22 outputs known within 200 cycles), the top on its synthesized netlist of this RTL (top-r37) with the slice's synthesized netlist | 32b92a8, `make reset-sim` | closed |
 | DRC, LVS with the PLL abstract | clean | slice: DRC and LVS pass (cbf9ab0); top-r26 whole run: DRC on the run's 608 of 3,036 windows finds M9.W.5 86 (the 10 um M9 bump pins, now 1.6 um wide in top-r27's grid, not yet run by DRC), M6.AUX.3 14 (the router's M6 markers) and M4.W.3 4,566, every one on a register file nested in a slice (a tool row: the top's run does not take those layout-less cells as their LEF pins, as the slice's run does; `make check-nested-blackbox` places every marker); LVS with the PLL as a black box on its LEF pins finds 0 of 52,510 nets open and every port labelled, but 2 supply shorts (the router's markers); its wells item counts the slices' 8 x 326 n-wells as untapped (a tool row: the slice's own run passes the same layout), and `make check-wells`, reading the GDS flat, finds all 5,629 of the top's n-wells tapped | cbf9ab0, slice sign-off run; be34df6, top-r26 whole run (`runs/top-r26-signoff-full.rst`) | open for the top |
 | Full sign-off run of each level | SIGNOFF PASS | 4-lane slice (slice-r14c, whole run at 1792a3b, 27 minutes at eight jobs beside the top's layout): SIGNOFF PASS, 28 groups (`runs/slice-r14c-signoff.txt`); the run before the Vt ECO's slew step (slice-r14, b481cba) was OPEN on electrical alone (one net at 0.346 ns); top-r26, whole run on the earlier RTL (be34df6): SIGNOFF OPEN, 21 groups passed; open: macros, routing, ir, drc, lvs, slack, clocks, electrical | 1792a3b, slice-r14c (`runs/slice-r14-fanout-and-slew.rst`); be34df6, top-r26 whole run (`runs/top-r26-signoff-full.rst`) | slice signed off; top not routed on the current RTL |
 
