@@ -693,7 +693,7 @@ placement parasitics. Area is standard-cell area without macros.
    * - top-r37
      - 1792a3b, 3e06ecc, c859910
      - tmc
-     - from synthesis on the signed-off slice's views, merge regions at density 0.5; hold stages; global route, then again with the stage's repair on its own parasitics at SS, then with the slew limit on every pin; detailed routing started
+     - from synthesis on the signed-off slice's views, merge regions at density 0.5; hold stages; global route, then again with the stage's repair on its own parasitics at SS, then with the slew limit on every pin; detailed routing 34,352 and 10,598 markers after its first two iterations, not finished
      - +5.7 (hold stages); -43.9 (global route after its repair)
      - 0; -3,818.0
      - +25.0 (SS), +8.6 (FF); +24.6 (SS), +2.8 (FF) at global route

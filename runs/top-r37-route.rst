@@ -146,8 +146,30 @@ and six pins over 320 ps at SS: five slice inputs (``u_slice_6/scan_in[1]``
 FIFO (``entry_data[72..77]`` and ``[15]``, -43.9 to -37.4 ps), which the
 repair had met before legalization and the incremental route.
 
-Detailed routing of this global route started at 02:52 (``make top-gds``,
-twelve threads).
+Detailed routing of this global route
+-------------------------------------
+
+``make top-gds`` from 02:48, twelve threads, at c859910. The first
+iteration took about 22 minutes and left 34,352 markers; the second about
+33 minutes and left 10,598 (top-r36: 33,873 in 65 minutes and 9,634 in about
+85, on an earlier machine of the same kind). The second iteration's markers
+(``reports/5_route_drc.rpt-1.rpt``, read by a short script while the run
+went on)::
+
+    10598 markers: Lef58EolKeepOut 4388, Metal Spacing 2293, Short 1875,
+                   Lef58SpacingEndOfLine 999, Lef58CutSpacingTable 546
+    layers: M3 4153, M2 3495, M4 1694, M5 574, V3 394, V4 140, M6 42
+    100 um bins (x, y): (300, 200) 2556, (500, 200) 2242, (100, 200) 1444,
+                        (0, 100) 1396, (600, 200) 789
+    nets: VSS 803, VDD 722, then u_merge_2/net11523 75, u_ingress nets 56
+          and 54, clk_trunk_spine_2_clock 45
+
+So the merge regions at density 0.5 did not move the markers: they lie in
+the same band between the two rows of slices (y 200 to 300 um) and in the
+ingress column as top-r36's did at 0.6, and as many remain. The cause lies
+in that band's local wiring on M2 and M3, not in the merge regions' density
+alone. The run was still in its third iteration when the session's time
+ran out, so no routed database of this RTL exists.
 
 The worst of those paths (``u_merge_1/u_out_fifo.read_ptr`` over the
 channel's link buffers into ``u_merge_2``'s output FIFO) is launched at 560.7

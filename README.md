@@ -53,8 +53,11 @@ alone (c859910): setup -43.9 ps at SS (TNS -3,818.0 ps, `u_merge_2`'s
 output FIFO), hold +24.6 ps at SS and +2.8 ps at FF on those parasitics,
 six pins still over 320 ps (five slice scan inputs, 377 to 483 ps), and the
 incremental route after the repair ends with congestion (a listed miss).
-Its detailed routing was started from that global route; no routed
-database of this RTL exists yet. It has the power grid of top-r27
+Its detailed routing from that global route left 34,352 markers after its
+first iteration (22 min) and 10,598 after its second (33 min), in the same
+band between the rows of slices and the ingress column as top-r36's at
+merge density 0.6, and was in its third of twelve when the session's time
+ran out; no routed database of this RTL exists. It has the power grid of top-r27
 (`runs/top-r27-power-grid.rst`), its own clock trunk
 (`runs/top-r27-clock-tree.rst`, `runs/top-r28-grid-and-tree.rst`), sized link
 buffers with one tie cell per input, and routes on the slice abstract with M6
@@ -86,7 +89,7 @@ of each figure; `runs/runs.rst` lists the runs and their records.
 | Insertion delay and skew from the PLL output | at most 595 ps, 100 ps | top-r37 on the signed-off slice's views (placement parasitics with the trunk's double-width wires): 464.0 to 540.6 ps at SS over both levels (skew 76.6 ps), the top's registers 464.0 to 513.4 ps, the slices' 472.7 to 540.6 ps (pins at 274.7 to 287.7 ps); top-r36 on the routed slice's own views (placement parasitics with the trunk's double-width wires, an estimate until routed): 464.1 to 540.2 ps at SS over both levels (skew 76.1 ps), the top's registers 464.1 to 514.2 ps, the slices' 472.8 to 540.2 ps (pins at 275.1 to 287.7 ps, no delay buffer ahead of them); top-r34 (single-width estimate): 545.2 to 612.0 ps, the slices' latest register 17 ps over 595 ps; top-r29 on the placeholder slice view with the wider die (an estimate, placement parasitics): 554.7 to 605.4 ps at SS (skew 50.7 ps), 348.7 to 408.0 ps at FF (59.3 ps), over 595 ps at the slices; flat across both levels, extracted (top-r26): 402.0 to 699.2 ps at SS, skew 297.2 ps; 259.2 to 469.6 ps at FF, skew 210.4 ps; in shift from `test_clk` 456.5 to 753.7 ps at SS; sign-off port skew 150.7 ps at SS against 49.9 ps; after the tree with placement parasitics the top's registers arrive at 466.0 to 824.4 ps at SS (top-r24), most between 450 and 700 ps by unit (`runs/top-r24-route.rst`), so the tree itself is too slow, not only its tail | 1792a3b, top-r37 (`runs/top-r37-route.rst`); 8a5aa97, top-r36 (`runs/top-r35-r36-clock-and-recovery.rst`); ac1293c, top-r34 (`runs/top-r30-r33-reset-copies.rst`); 44bc0c0, top-r29; a2533fc, top-r26, `make flat-timing` and sign-off run (`runs/top-r26-final.rst`); 567a65b, top-r24. With the top's own trunk (top-r28, placement parasitics, the placeholder slice view with the slice's 250 ps budget, an estimate): both levels 531.3 to 586.2 ps at SS (skew 54.9 ps) and 329.5 to 394.9 ps at FF (65.4 ps), port registers within 27.1 ps of the mean; in shift 599.8 to 654.6 ps from `test_clk` at SS (top-r27d) | 32e623f, top-r28 (`runs/top-r28-grid-and-tree.rst`); 230450a, top-r27d | open: shift insertion delay; routed figures not measured |
 | Top setup and hold after the tree | met | top-r37 at global route after the stage's repair with the slew limit on every pin (global route parasitics, one corner a session): setup -43.9 ps at SS (TNS -3,818.0 ps; `u_merge_2`'s output FIFO, which the repair had met before legalization and the incremental route), hold +24.6 ps at SS and +2.8 ps at FF; without the slew limit -55.2 ps (3e06ecc), before any repair -63.8 ps at SS (320 endpoints); sign-off on the routed top-r26 (extracted, one corner at a time): setup -125.8 ps at SS (565 endpoints, the worst from `scan_in[32]` into the ingress's latest-clocked corner), hold -32.5 ps at SS, -25.6 ps at TT, -30.7 ps at FF (the merge stages' slice FIFOs), output hold -2.0 ps at FF; before routing, one corner a session, placement parasitics: top-r24 (the wider slice-crossing test, 15 nets split) setup -141.9 ps at SS (TNS -19,494.7), hold +10.5 ps at SS and +9.6 ps at FF with 3,650 hold buffers, the worst path launched 240 ps after its capture clock; at global route (both corners in one session) top-r26 setup -151.1 ps at SS; top-r23 (the slice-crossing buffers put the detour over the slices into the timing) setup -121.2 ps at SS (TNS -14,367.0), hold +14.0 ps at SS and +8.3 ps at FF; top-r21 (clock gates on their leaves, 3,343 hold buffers) setup -64.6 ps at SS, hold +10.9 ps at SS and +9.7 ps at FF; top-r19 (repair in one two-corner session, 13,443 hold buffers) setup -83.5 ps at SS, hold -69.8 ps at SS and -79.9 ps at FF; top-r19b (hold repair one corner a session, 13,907 hold buffers) setup -156.9 ps at SS, hold met at SS and -43.2 ps at FF | c859910 and 3e06ecc, top-r37 (`runs/top-r37-route.rst`); a2533fc, top-r26 sign-off run; 567a65b, top-r24; 8228c27, top-r26; 6ca783e, top-r23; c2fa2f9, top-r21; 2f06079, top-r19; a9f11ae, top-r19b. top-r28 after the hold stages (placeholder slice views): setup -159.4 ps at SS (TNS -82,078.6, the cold reset into the ingress configuration and the merge links), hold +10.0 ps at SS and +8.8 ps at FF; `scan_in[32]` now meets setup by 92.9 ps | 32e623f, top-r28 | open: SS setup |
 | Top slew | 0.32 ns | top-r37 at global route: 34 pins over 320 ps, 33 of them slice inputs (up to 807 ps at `u_slice_5/scan_in[2]`), unseen by repair because the slice's view sets no slew limit on its inputs; with the limit set on every pin (c859910) six remain (five slice scan inputs, 377 to 483 ps, and one buffer input at 339 ps); top-r26 sign-off: 667 pins over at SS (worst 0.898 ns), 420 at TT, 372 at FF (0.992 ns): 387 on nets of the fixed BUFx2 link and trunk buffers across long wires, 248 on three tie nets (one TIELO drives 223 inputs across the die) | c859910, top-r37; a2533fc, top-r26 sign-off run. The link and trunk buffers are now sized and repeated by wire length and every tied input has its own tie cell; top-r27d finds no slew or capacitance miss at placement, and a post-route repair stage is written but not run | a2533fc, top-r26; 230450a, top-r27d (`runs/top-r27-clock-tree.rst`) | open until routed |
-| Top routing | no overflow, clean | this RTL: top-r37 global route 0 overflow before its repair; after the repair with the slew limit the incremental route ends with congestion (GRT-0115, amount not reported; c859910); detailed routing started, not finished; top-r36 (f1fdcae): global route 0 overflow with no capacity inside the slices (436 on M7 without), detailed routing stopped after two of its twelve iterations at 9,634 markers, not routed; earlier RTL, top-r26: global route 9 overflow (M4 5, M6 4) in two routing cells of capacity 0 at the slices' right edges (listed miss); detailed routing (twelve iterations, 1 h 46 min at twelve threads) left 18 markers, and the routing ECO on their ten nets (ten iterations, 1 h 10 min) left 16, all M6 at the slices' right edges, 7 of them shorts with the slices' supply straps; sign-off routing finds the same 16 and 7 shorts on V6; final database and GDS written (`runs/top-r26-final.rst`, `runs/top-r24-route.rst`); earlier: top-r25 261, top-r24 and top-r23 routed with misplaced obstructions, 4,519 first pass (top-r21), 13,678 (top-r19), top-r17's dirty route (92,045 markers) | c859910, top-r37; a2533fc, top-r26 (routed from 8228c27's global route). The markers, the LVS shorts and the `macros` item came from routing on a view whose M6 differed from the slice abstract; the abstract now has M6 as drawn and the routing view is gone (f9146b3), not routed since | a2533fc, top-r26; f9146b3 | open: the top of this RTL is not routed (top-r36 stopped in detailed routing); top-r26's 9 overflow and 16 markers are of the earlier RTL |
+| Top routing | no overflow, clean | this RTL: top-r37 global route 0 overflow before its repair; after the repair with the slew limit the incremental route ends with congestion (GRT-0115, amount not reported; c859910); detailed routing 34,352 markers after its first iteration and 10,598 after its second (merge regions at 0.5; the same places and about as many as top-r36's at 0.6), not finished; top-r36 (f1fdcae): global route 0 overflow with no capacity inside the slices (436 on M7 without), detailed routing stopped after two of its twelve iterations at 9,634 markers, not routed; earlier RTL, top-r26: global route 9 overflow (M4 5, M6 4) in two routing cells of capacity 0 at the slices' right edges (listed miss); detailed routing (twelve iterations, 1 h 46 min at twelve threads) left 18 markers, and the routing ECO on their ten nets (ten iterations, 1 h 10 min) left 16, all M6 at the slices' right edges, 7 of them shorts with the slices' supply straps; sign-off routing finds the same 16 and 7 shorts on V6; final database and GDS written (`runs/top-r26-final.rst`, `runs/top-r24-route.rst`); earlier: top-r25 261, top-r24 and top-r23 routed with misplaced obstructions, 4,519 first pass (top-r21), 13,678 (top-r19), top-r17's dirty route (92,045 markers) | c859910, top-r37; a2533fc, top-r26 (routed from 8228c27's global route). The markers, the LVS shorts and the `macros` item came from routing on a view whose M6 differed from the slice abstract; the abstract now has M6 as drawn and the routing view is gone (f9146b3), not routed since | a2533fc, top-r26; f9146b3 | open: the top of this RTL is not routed (top-r36 stopped in detailed routing); top-r26's 9 overflow and 16 markers are of the earlier RTL |
 | Flat timing across both levels, both modes | met | top-r26 with the signed-off slice, extracted: func SS setup -123.5 ps (TNS -26,938.2), hold -34.0 ps at SS and -30.7 ps at FF (the merge stages' slice FIFOs), in both modes; setup met at FF and in shift; every register clocked and every driven net annotated, and the shift mode now finds a `clk_test` arrival at every register (top-r17: 74,752 without) | a2533fc, top-r26, `make flat-timing` (`runs/top-r26-final.rst`) | open: SS setup, hold |
 | Static IR drop per rail, both levels added | at most 2% | `make check-targets` on the slice's whole run and the top's whole run: VDD 0.361% + 2.97% = 3.33% (20.8 mV at `u_slice_5`, each slice drawing the 84.78 mW of its own run; the earlier top runs had no slice run to read and gave 0.81%), VSS 0.325% + 8.91% = 9.23% (62.3 mV at the PLL, whose VSS carries the VDDA return), VDDA 0% + 0.587% | be34df6, slice whole run and top-r26 whole run (`runs/top-r26-signoff-full.rst`). The new grid (top-r27, OpenROAD's analysis of the grid stage fed at the bumps, slices loaded as sign-off loads them, an estimate): VDD 7.9 mV (1.13%), VSS 6.8 mV (0.97%) over the slices, VSS 6.0 mV at the PLL, VDDA 2.7 mV (0.38%); with the slice's 0.36% that sums to 1.49% on VDD | be34df6; 556359f, top-r27 (`runs/top-r27-power-grid.rst`) | open until a sign-off run judges the new grid |
 | Scan shift through every chain | every chain shifts | routed slice of this RTL (slice-r14b, final netlist): 4 chains, 3,941 shift cycles, 0 misses; routed top-r26 with the routed slices (earlier RTL): 36 chains (32 through the slices), 3,684 shift cycles, 0 misses; the top of this RTL is not routed | 32b92a8, `scripts/scan_shift_sim.py slice` on slice-r14b's final netlist; a2533fc, top-r26, `make scan-shift-sim` (`runs/top-r26-final.rst`) | closed for the slice; open for the top of this RTL |
@@ -211,7 +214,7 @@ Stage times of the latest runs on this machine (15 cores):
 | slice, whole sign-off run | 8 to 10 jobs | 19 min at ten jobs alone, 22 to 27 min at eight beside the top's layout | slice-r14, slice-r14b, slice-r14c |
 | top, synthesis to the hold stages | 8 | 55 min beside the slice's sign-off runs (synthesis 6, floorplan to detailed placement 20, tree 6, repair 12, fast hold 6, slow hold with setup recovery 5; top-r37); top-r36 from the tree stage 40 min | top-r37, top-r36 |
 | top, global route with pin access | 8 | 14 min without repair (top-r37 at 1792a3b); 6.5 min with the repair on its own parasitics (3e06ecc) | top-r37 |
-| top, detailed routing and the routing ECO | 12 | 1 h 46 min and 1 h 10 min on the earlier RTL; top-r36's first iteration took 65 min (33,873 markers) and its second about 85 min (9,634), and it was stopped in its third | top-r26, top-r36 |
+| top, detailed routing and the routing ECO | 12 | 1 h 46 min and 1 h 10 min on the earlier RTL; on this RTL the first two iterations took 22 and 33 min (top-r37, 34,352 and 10,598 markers), 65 and about 85 min on an earlier machine (top-r36) | top-r26, top-r36, top-r37 |
 | top, whole sign-off run | 14 | 1 h 50 min | top-r26 |
 
 The top's final stage was not timed in a record. From an empty build
