@@ -52,9 +52,10 @@ TOP_RESET_SYNC := u_clock_reset.u_sync_*
 TOP_RESET_NETS := core_rst_n*,cfg_rst_n,out_clear_n
 TOP_MERGE := u_merge_%d/*
 # The merge stages' regions in the channels are sized at this density of
-# their synthesized cells. At 0.6 (top-r36) most of the detailed router's
-# markers after its second iteration lay in these regions, on M2 and M3;
-# at 0.5 each region is about 62 um of a channel's 151 um.
+# their synthesized cells; at 0.5 each region is about 62 um of a channel's
+# 151 um. The detailed router's markers after its second iteration lay in
+# the band between the rows of slices, on M2 and M3, both at 0.6 (top-r36,
+# 9,634) and at 0.5 (top-r37, 10,598).
 TOP_MERGE_DENSITY := 0.5
 # Fixed link and trunk buffers: placed as TOP_TRUNK_BUFFER, then repeated so
 # that no wire of theirs is longer than TOP_LINK_SPACING um and sized by the
